@@ -32,8 +32,8 @@ export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
 export SYNTH_REPEATABLE_BUILD = 1
 
-# DFFHQx4 and DFFLQx4 have no scan twin, and SLVT is kept out of mapping so that synthesis
-# is pure LVT. The platform overwrites DONT_USE_CELLS, so flow.mk also passes
-# this list on make's command line.
+# DFFHQx4 and DFFLQx4 have no scan twin, and SLVT is kept out of mapping so
+# that synthesis is pure LVT. The platform overwrites DONT_USE_CELLS, so
+# flow.mk also passes this list on make's command line.
 export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *_ASAP7_75t_SL
 export DONT_USE_CELLS = $(SYNTH_DONT_USE)

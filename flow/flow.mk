@@ -1,17 +1,11 @@
-# Run from the project's root: make -f flow/flow.mk place, or include this
-# file from the top-level Makefile. Each stage reruns only when the hash of its
-# inputs differs from the one recorded by its last successful run.
-
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_BUILD   ?= build/flow
 FLOW_THREADS ?= 8
 OPENROAD     ?= openroad
-PYTHON_EXE   ?= python3
 
 RTL_FILES ?= rtl/msr_pkg.sv $(filter-out rtl/msr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC  ?= constraints/galatea_msr_func.sdc
-SHIFT_SDC := constraints/galatea_msr_shift.sdc
 
 ORFS_WORK    := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/galatea_msr/base
@@ -31,10 +25,13 @@ ORFS_MAKE = $(MAKE) -C $(FLOW_HOME) \
 STAGE_ENV = FLOW_BUILD=$(FLOW_BUILD) FUNC_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS)
 OPENROAD_RUN = $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
 
-SYNTH_INPUTS     = flow/config.mk $(FUNC_SDC) $(RTL_FILES)
+SYNTH_INPUTS     = flow/config.mk $(RTL_FILES)
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/load.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FUNC_SDC)
-PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/load.tcl flow/place.tcl flow/scan.tcl $(FUNC_SDC)
+PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/load.tcl flow/place.tcl flow/scan.tcl flow/scan_links.sdc $(FUNC_SDC)
 
+# STAGES
+# A stage reruns when the hash of its inputs' contents differs from the one
+# recorded by its last successful run, whatever the files' dates say.
 # $(call stage,NAME,INPUTS,OUTPUT,COMMANDS)
 define stage
 	@mkdir -p $(STAMPS) $(FLOW_LOGS)

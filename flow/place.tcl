@@ -32,6 +32,7 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -timing_driven_net
 
 # SCAN CHAINS
 scan_stitch $build/scan_chains.txt
+read_sdc_strict flow/scan_links.sdc
 
 # REPAIR
 estimate_parasitics -placement

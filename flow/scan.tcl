@@ -124,11 +124,15 @@ proc scan_stitch {report} {
         dict set chains $chain [concat $head [serpentine $run $bin]]
     }
 
-    # Synchronizer stages stay together
+    # Synchronizer stages stay together. The pattern is matched against the
+    # database names, whose brackets are escaped.
     set first_stages {}
-    foreach cell [get_cells -hierarchical $::sync_first_stage_pattern] {
-        dict set first_stages [get_full_name $cell] 1
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]] && [string match $::sync_first_stage_pattern [$inst getName]]} {
+            dict set first_stages [$inst getName] 1
+        }
     }
+    puts "scan: [dict size $first_stages] synchronizer first stages kept ahead of their second"
     set chains [keep_stages_together $chains $first_stages]
 
     # Connections
@@ -223,26 +227,31 @@ proc keep_stages_together {chains first_stages} {
     return $result
 }
 
-# The flop that a flop's output reaches first, through one inverter or buffer at most
+# The flop whose D pin a flop's output reaches first, through at most two
+# gates (a synchronizer's reset gate sits between its stages)
 proc next_flop {flop} {
-    set net [[$flop findITerm QN] getNet]
-    for {set depth 0} {$depth < 2 && $net ne "NULL"} {incr depth} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
-                return $inst
-            }
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    set nets [list [[$flop findITerm QN] getNet]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[is_flop $inst]} {
+                    if {[[$iterm getMTerm] getName] eq "D"} {
+                        return $inst
+                    }
+                    continue
+                }
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal]} {
-                        set next [$output getNet]
+                        lappend next [$output getNet]
                     }
                 }
             }
         }
-        set net $next
+        set nets $next
     }
     return ""
 }

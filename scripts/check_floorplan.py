@@ -299,6 +299,27 @@ def scan_source(net):
     return None
 
 
+def feeds(first, second):
+    """Whether a flop's output reaches another flop's D pin through at most two gates."""
+    nets = [first.findITerm("QN").getNet()]
+    for _ in range(3):
+        following = []
+        for net in nets:
+            if net is None:
+                continue
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                if inst == second and iterm.getMTerm().getName() == "D":
+                    return True
+                if "DFF" in inst.getMaster().getName() or inst.getMaster().getName().startswith("SDF"):
+                    continue
+                following += [it.getNet() for it in inst.getITerms() if it.isOutputSignal()]
+        nets = following
+    return False
+
+
 def check_chains(block, stage, settings, report):
     if settings["scan_chain_count"] != CHAIN_COUNT:
         report.item("scan chains", False, f"the flow stitches {settings['scan_chain_count']} chains")
@@ -339,8 +360,11 @@ def check_chains(block, stage, settings, report):
                 rising_seen = True
             elif rising_seen:
                 problems.append(f"chain {chain}: negative-edge {flop.getName()} after a positive-edge flop")
+            following = successor.get(flop)
+            if fnmatch.fnmatchcase(flop.getName(), first_stage) and following is not None and not feeds(flop, following):
+                problems.append(f"chain {chain}: synchronizer first stage {flop.getName()} is not followed by its second stage")
             last = flop
-            flop = successor.get(flop)
+            flop = following
         lengths.append(length)
         if last is None:
             problems.append(f"chain {chain} is empty")
