@@ -6,6 +6,7 @@ OPENROAD     ?= openroad
 
 RTL_FILES ?= rtl/msr_pkg.sv $(filter-out rtl/msr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC  ?= constraints/galatea_msr_func.sdc
+SHIFT_SDC ?= constraints/galatea_msr_shift.sdc
 
 ORFS_WORK    := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/galatea_msr/base
@@ -28,6 +29,11 @@ OPENROAD_RUN = $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
 SYNTH_INPUTS     = flow/config.mk $(RTL_FILES)
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/load.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FUNC_SDC)
 PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/load.tcl flow/place.tcl flow/scan.tcl flow/scan_links.sdc $(FUNC_SDC)
+GRT_INPUTS       = $(STAMPS)/cts.sha flow/load.tcl flow/clock.tcl flow/grt.tcl $(FUNC_SDC)
+ROUTE_INPUTS     = $(STAMPS)/grt.sha flow/load.tcl flow/clock.tcl flow/route.tcl $(FUNC_SDC)
+FINAL_INPUTS     = $(STAMPS)/route.sha flow/load.tcl flow/clock.tcl flow/eco.tcl flow/final.tcl $(FUNC_SDC)
+GDS_INPUTS       = $(STAMPS)/final.sha flow/config.mk
+CTS_INPUTS       = $(STAMPS)/place.sha flow/load.tcl flow/clock.tcl flow/cts.tcl flow/cts_repair.tcl flow/shift.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 # STAGES
 # A stage reruns when the hash of its inputs' contents differs from the one
@@ -45,7 +51,7 @@ define stage
 	@test -f $(STAMPS)/$(1).sha
 endef
 
-.PHONY: synth floorplan place check-floorplan flow-clean
+.PHONY: synth floorplan place cts grt route final gds check-floorplan flow-clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(FLOW_BUILD)/1_synth.v,\
@@ -61,6 +67,36 @@ floorplan: synth
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(FLOW_BUILD)/3_place.odb,\
 		$(OPENROAD_RUN) -log $(FLOW_LOGS)/3_place.log flow/place.tcl)
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(FLOW_BUILD)/4_cts.odb,\
+		$(OPENROAD_RUN) -log $(FLOW_LOGS)/4_0_tree.log flow/cts.tcl && \
+		$(OPENROAD_RUN) -log $(FLOW_LOGS)/4_1_cts.log flow/cts_repair.tcl && \
+		$(OPENROAD_RUN) -log $(FLOW_LOGS)/4_2_shift.log flow/shift.tcl)
+
+grt: cts
+	$(call stage,grt,$(GRT_INPUTS),$(FLOW_BUILD)/5_1_grt.odb,\
+		$(OPENROAD_RUN) -log $(FLOW_LOGS)/5_1_grt.log flow/grt.tcl)
+
+route: grt
+	$(call stage,route,$(ROUTE_INPUTS),$(FLOW_BUILD)/5_route.odb,\
+		$(OPENROAD_RUN) -log $(FLOW_LOGS)/5_2_route.log flow/route.tcl)
+
+# The ECO stage repairs what routing left and writes 6_eco.odb, a copy of the
+# routed database when there is nothing to repair.
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(FLOW_BUILD)/6_final.odb,\
+		$(OPENROAD_RUN) -log $(FLOW_LOGS)/6_1_eco.log flow/eco.tcl && \
+		$(OPENROAD_RUN) -log $(FLOW_LOGS)/6_2_final.log flow/final.tcl)
+
+# The stream-out reads the LEFs relative to the DEF, so the DEF goes into the
+# ORFS results folder first.
+gds: final
+	$(call stage,gds,$(GDS_INPUTS),$(FLOW_BUILD)/6_final.gds,\
+		mkdir -p $(ORFS_RESULTS) && \
+		cp $(FLOW_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def && \
+		$(ORFS_MAKE) do-gds > $(FLOW_LOGS)/6_3_gds.log 2>&1 && \
+		cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/6_final.gds)
 
 check-floorplan: place
 	$(STAGE_ENV) $(OPENROAD) -exit -no_init -python scripts/check_floorplan.py \

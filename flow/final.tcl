@@ -1,0 +1,23 @@
+source flow/load.tcl
+source flow/clock.tcl
+read_libraries {slow fast}
+
+read_db $build/6_eco.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc_strict $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_flow_rc
+
+# FINAL VIEWS
+# Written ahead of extraction, which drops the router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build/6_final.v
+
+# REPORTS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+report_stage 6_final
+report_cells final
