@@ -4,6 +4,8 @@ PYTHON         ?= python3
 RTL_SOURCES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 include flow/flow.mk
+include flow/checks.mk
+include flow/reports.mk
 
 .PHONY: lint cases check-cases bench mutants coverage early check-flow ci signoff clean
 
@@ -39,8 +41,20 @@ check-flow: place check-floorplan
 # CI: bench, mutants and coverage, the flow through global placement, the early sign-off
 ci: check-cases bench mutants coverage check-flow early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# FULL SIGN-OFF
+# Rebuilds the block to GDS, runs every check of the command, then the
+# project's own checks. Each own check runs even when an earlier one failed,
+# and the target fails if any did.
+OWN_CHECKS = check-reset-x check-scan-flush clock-report lane-report utilization-report
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full; \
+	status=$$?; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check NETLIST=$(FLOW_BUILD)/6_final.v \
+			ODB=$(FLOW_BUILD)/6_final.odb SPEF_SLOW=$(FLOW_BUILD)/6_final.spef || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/*

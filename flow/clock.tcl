@@ -157,6 +157,13 @@ proc remove_dangling_buffers {} {
 # early, and in shift the lane and AHB flops 300 ps late. Each such cell
 # instead gets a buffer on the register tree at the level where the branch
 # behind it ends at the mean arrival of the core registers.
+# In shift the lane data pins have a minimum input delay of zero from the
+# mean core arrival. The lane flops are clocked this much earlier than the
+# core registers there, so that their data needs no hold buffers, which would
+# also skew the func capture window. Only the few paths from lane flops into
+# core flops then need hold buffers in shift.
+set lane_shift_lead 100.0
+
 proc arrival_at {pin_name clock} {
     set pin [sta::find_pin $pin_name]
     if {$pin eq "NULL" || $pin eq ""} {
@@ -229,7 +236,8 @@ proc balance_branches {} {
         lassign $sink inst pin clock ends starts
         set iterm [$inst findITerm $pin]
         set branch [expr {$ends - $starts}]
-        set target [expr {$cclk_mean - $branch - $buffer_delay}]
+        set lead [expr {[string match lclk* $clock] ? $::lane_shift_lead : 0.0}]
+        set target [expr {$cclk_mean - $branch - $buffer_delay - $lead}]
         lassign [iterm_xy $iterm] pin_x pin_y
         set best ""
         foreach candidate $candidates {
@@ -249,17 +257,40 @@ proc balance_branches {} {
     puts "cts: [remove_dangling_buffers] buffers left without sinks removed"
 }
 
+# LANE TREES
+# The lane trees are short but sit on the lane's input timing, so their
+# buffers are swapped to SLVT as the plan gives for the lclk branches.
+proc lane_trees_slvt {} {
+    set swapped 0
+    foreach inst [$::block getInsts] {
+        if {![string match *u_clock_mux.u_select [$inst getName]]} continue
+        foreach net [lindex [tree_nets [[$inst findITerm Y] getNet]] 0] {
+            set driver [driver_iterm $net]
+            if {$driver eq ""} continue
+            set buffer [$driver getInst]
+            set master [[$buffer getMaster] getName]
+            if {![is_clock_buffer $buffer] || ![string match *_ASAP7_75t_L $master]} continue
+            regsub {_L$} $master {_SL} faster
+            $buffer swapMaster [[ord::get_db] findMaster $faster]
+            incr swapped
+        }
+    }
+    puts "cts: $swapped lane tree buffers swapped to SLVT"
+}
+
 # KIT CELLS
 # The clock muxes, clock gates and reset synchronizer flops come from the RTL
-# in their flavour and drive. Repair must leave them as they are.
+# in their flavour and drive. Once scan_en has its buffer tree they are
+# dont_touch, and the check after repair stays as a guard.
 set kit_masters {ICGx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L AO22x1_ASAP7_75t_SL INVx1_ASAP7_75t_SL}
 
 proc record_kit_cells {} {
     set cells {}
     foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] in $::kit_masters} {
-            dict set cells [$inst getName] [[$inst getMaster] getName]
-        }
+        if {[[$inst getMaster] getName] ni $::kit_masters} continue
+        if {![regexp {\.u_(invert|select|icg|first|second)$} [$inst getName]]} continue
+        dict set cells [$inst getName] [[$inst getMaster] getName]
+        set_dont_touch [get_cells [$inst getName]]
     }
     return $cells
 }

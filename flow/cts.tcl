@@ -29,6 +29,7 @@ constrain_scan_links
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_branches
+lane_trees_slvt
 
 # Removing the tree builder's unused buffers leaves the timer with stale
 # pins, so repair starts in a new session from this database.
