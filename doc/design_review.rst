@@ -149,7 +149,8 @@ result is in the README's results table.
        scan mux while data arrives with a minimum input delay of zero. Hold
        repair delays only the rising-edge flops' data and breaks the 40 ps
        capture spread in ``func``.
-     - The lane scan muxes take ``cclk`` near its root, and one matched
-       delay per lane data pin ahead of both capture flops, excluded from
-       hold repair.
-     - Per-lane capture report after multi-mode repair (not built yet).
+     - The lane scan muxes take ``cclk`` from the register tree where the
+       lane flops are clocked 80 ps ahead of the core registers in
+       ``shift``, so the lane data pins need no hold buffers in either mode.
+     - Per-lane capture report (``make lane-report``) on the routed
+       database.

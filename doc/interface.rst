@@ -115,7 +115,9 @@ Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output sees 4 fF.
      - 8
      - cclk
      - south
-     - scan chains; ``scan_out`` is low until the chains are stitched
+     - scan chains; ``scan_out`` is low in the RTL, and once the chains are
+       stitched it carries the last flop of its chain, which is defined
+       only in scan mode
 
 ``pix_valid`` and ``evt_valid`` are single-cycle qualifiers with no
 back-pressure. Both are low while the core is in reset. ``hreadyout`` is
@@ -316,7 +318,7 @@ Register map
      - ``STATUS``
      - RO
      - core
-     - 0
+     - ``0x00004000``
      - ``[0]`` aligned, ``[1]`` a committed table waits for the next
        transport packet, ``[2]`` active output enable, ``[14:8]`` active delay
    * - ``0x104``

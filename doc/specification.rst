@@ -684,26 +684,35 @@ first synthesis gives the real cell area, and the core is resized from it
 Clock trees
 -----------
 
-- ``cclk`` enters at the middle of the north edge. One tree reaches flops and
-  macro clock pins together: the macro pins are detached before the tree is
-  built and joined to the register tree after it. Clock wires are estimated
-  on M5. Targets at the slow corner: skew 80 ps, insertion 350 ps.
-- Each lclk drives a local tree: pin, input buffer, scan mux, then one buffer
-  level with two branches, one for the 34 capture flops and one for the
-  FIFO's ``wclk`` and the write-side flops. The kit has no MUX2, and an AO22
-  mux with two RVT levels already gives about 140 ps at the slow corner
-  before wire, so the input buffer, mux and branch buffers are SLVT, six
-  cells a lane. Targets, measured from the pin: insertion 120 ps, and a
-  spread of data-minus-clock arrival over the lane's 34 capture flops of
-  40 ps.
-- The lane scan muxes take ``cclk`` from near its root. In ``shift`` the lane
-  data pins are timed against ``cclk`` with a minimum input delay of zero,
-  while the capture flops see ``cclk`` late through the mux; hold repair
-  there would delay only the rising-edge capture flops' data and break the
-  ``func`` capture spread. Each lane data pin therefore gets one matched
-  delay ahead of both of its capture flops, sized for shift hold and the
-  ``func`` window, and those nets are kept out of hold repair.
-- ``hclk`` drives the AHB logic at the north.
+- ``cclk`` enters at the middle of the north edge. The tree builder uses LVT
+  buffers (x4 to x12) in clusters of up to 20 sinks within 40 um, and clock
+  wires are estimated on M5. Targets at the slow corner: skew 80 ps,
+  insertion 350 ps.
+- Macro clock pins are detached before the tree is built. Afterwards each
+  macro gets a buffer of its own beside the nearest register leaf buffer,
+  driven from that leaf's parent net, so the macro is clocked with the
+  registers around it rather than from the separate, earlier tree that the
+  tree builder gives macros.
+- The tree builder also hangs the clock gates and the scan clock muxes on
+  that separate tree. Each of them is moved to a buffer on the register tree
+  at the level where the branch behind it ends at the mean arrival of the
+  core registers. The lane muxes are the exception described below.
+- Each lclk drives a local tree behind its scan mux (AO22, SLVT), with one
+  branch for the 34 capture flops and one for the FIFO's ``wclk`` and the
+  write-side flops. The kit has no MUX2, so the lane tree's buffers are
+  swapped to SLVT after the tree is built. Targets, measured from the pin:
+  insertion 120 ps, and a spread of data-minus-clock arrival over the lane's
+  34 capture flops of 40 ps.
+- In ``shift`` the lane data pins are timed against ``cclk`` with a minimum
+  input delay of zero from the mean core arrival. The lane muxes therefore
+  take ``cclk`` from the level where the lane flops are clocked 80 ps ahead
+  of the core registers in ``shift``. The lane data pins then need no hold
+  buffers, which would delay the rising-edge capture flops' data more than
+  the falling-edge ones and break the ``func`` capture spread. Only the few
+  paths from lane flops into core flops get hold buffers in ``shift``, and
+  those are crossings in ``func``.
+- ``hclk`` drives the AHB logic at the north, and its scan mux is balanced
+  to the mean core arrival like the clock gates.
 
 Targets
 -------

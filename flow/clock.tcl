@@ -121,7 +121,7 @@ proc attach_macro_clocks {detached} {
             continue
         }
         lassign [iterm_xy [driver_iterm $best]] x y
-        add_clock_buffer clkbuf_macro_$count BUFx4_ASAP7_75t_L $parent $iterms $x $y
+        add_clock_buffer clkbuf_macro_$count BUFx12_ASAP7_75t_L $parent $iterms $x $y
         puts [format "cts: %s on a buffer beside %s (%.1f um from the pin)" $macro [$best getName] \
             [expr {$best_distance / 1000.0}]]
         incr count
@@ -162,7 +162,7 @@ proc remove_dangling_buffers {} {
 # core registers there, so that their data needs no hold buffers, which would
 # also skew the func capture window. Only the few paths from lane flops into
 # core flops then need hold buffers in shift.
-set lane_shift_lead 100.0
+set lane_shift_lead 80.0
 
 proc arrival_at {pin_name clock} {
     set pin [sta::find_pin $pin_name]
@@ -280,8 +280,8 @@ proc lane_trees_slvt {} {
 
 # KIT CELLS
 # The clock muxes, clock gates and reset synchronizer flops come from the RTL
-# in their flavour and drive. Once scan_en has its buffer tree they are
-# dont_touch, and the check after repair stays as a guard.
+# in their flavour and drive. dont_touch would also stop hold buffers on
+# their nets, so they are recorded and compared after repair instead.
 set kit_masters {ICGx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L AO22x1_ASAP7_75t_SL INVx1_ASAP7_75t_SL}
 
 proc record_kit_cells {} {
@@ -290,7 +290,6 @@ proc record_kit_cells {} {
         if {[[$inst getMaster] getName] ni $::kit_masters} continue
         if {![regexp {\.u_(invert|select|icg|first|second)$} [$inst getName]]} continue
         dict set cells [$inst getName] [[$inst getMaster] getName]
-        set_dont_touch [get_cells [$inst getName]]
     }
     return $cells
 }

@@ -8,7 +8,6 @@ read_sdc_strict $::env(FUNC_SDC)
 set_flow_rc
 set_flow_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
-set kit_cells [record_kit_cells]
 
 # CLOCK TREES
 # LVT buffers, with the clock wires estimated on M5 where the trunks run.

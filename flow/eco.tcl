@@ -68,7 +68,7 @@ if {$setup < 0 || $hold < 0} {
     }
     puts "eco: [dict size $nets] nets rerouted"
     global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
-    detailed_route -output_drc $reports/6_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    detailed_route -output_drc $reports/6_eco_drc.rpt \
         -droute_end_iter 64 -verbose 1
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
     check_placement -verbose

@@ -13,7 +13,7 @@ set reports $build/reports
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $build/logs/5_2_maze.log \
-    -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -drc_report_iter_step 10 \
+    -droute_end_iter 64 -drc_report_iter_step 10 \
     -verbose 1
 
 # The kit has no antenna rules, so this only confirms that none apply

@@ -12,12 +12,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_propagated_clock [all_clocks]
 set kit_cells [record_kit_cells]
 
-# SHIFT HOLD
+# SHIFT REPAIR
 # In shift every flop runs on cclk, so scan links between the core and the
-# lane and AHB trees get their hold repair here. Setup has the 5 ns period and
-# is only reported.
+# lane and AHB trees get their hold repair here. Setup binds only where
+# scan_en, due 40% into the period, reaches the falling-edge lane flops,
+# which are clocked ahead of the core.
 estimate_parasitics -placement
 report_stage 4_2_shift_before
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 check_kit_cells $kit_cells
 detailed_placement

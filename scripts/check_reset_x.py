@@ -7,7 +7,7 @@ import subprocess
 import sys
 import time
 
-WATCHED = "pix_valid, pix_data[240], evt_valid, scan_out, hreadyout, hresp"
+WATCHED = "pix_valid, pix_data[240], evt_valid, hreadyout, hresp, and scan_out before stitching"
 OFFENCES = ("X", "VALUE", "DATA", "HANG")
 LIBERTY_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 FLAVOURS = ["LVT", "SLVT"]
@@ -54,7 +54,7 @@ def run(step, command, log, timeout):
 
 # NETLIST
 # Physical-only cells have no function and are left out of the copy
-def copy_netlist(source, target):
+def copy_netlist(source):
     with open(source) as handle:
         text = handle.read()
     if len(re.findall(r"^\s*module\s", text, re.M)) != 1 or not re.search(r"^\s*module\s+galatea_msr\b", text, re.M):
@@ -197,7 +197,7 @@ def main():
     else:
         # NETLIST COPY
         try:
-            text, masters, removed = copy_netlist(args.netlist, netlist)
+            text, masters, removed = copy_netlist(args.netlist)
             if args.inject:
                 text, victim = inject_hold(text, "pix_valid")
                 print(f"inject: {victim}")

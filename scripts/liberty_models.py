@@ -172,9 +172,8 @@ def to_verilog(expression, names):
 # uninitialized state bit is X, so a flop without reset powers up unknown.
 # Icarus may settle initial values before any process waits on them, so a
 # latch is evaluated once at time zero and a flop samples whether its clock
-# is X. Time zero is told by $realtime because a cell may have the 1 s
-# default unit, in which $time rounds every early edge to zero.
-INTERNAL = {"clocked", "clocked_x", "clocked_unknown", "clear", "preset", "next", "enable", "data", "seen", "merge"}
+# is X.
+INTERNAL = {"clocked", "clocked_unknown", "clear", "preset", "enable", "data", "seen", "merge"}
 LEVELS = {"L": "1'b0", "H": "1'b1", "X": "1'bx"}
 MERGE = ["  function merge(input a, input b);", "    merge = a === b ? a : 1'bx;", "  endfunction"]
 
@@ -195,10 +194,21 @@ def flop_lines(group, names):
     clear = attribute(group, "clear")
     preset = attribute(group, "preset")
     held = {state: f"{state}_held", inverse: f"{inverse}_held"}
-    lines = [f"  reg {state}, {inverse}, {held[state]}, {held[inverse]};", "  reg clocked_unknown;",
-             f"  wire clocked = {to_verilog(attribute(group, 'clocked_on'), names)};",
-             "  wire clocked_x = clocked !== 1'b0 && clocked !== 1'b1;",
-             f"  wire next = {to_verilog(attribute(group, 'next_state'), names)};"]
+    lines = [f"  reg {state}, {inverse}, {held[state]}, {held[inverse]};", "  reg clocked_unknown;"]
+    next_state = to_verilog(attribute(group, "next_state"), names)
+
+    # A clock on one pin, true or inverted, is used as it is, to spare a net
+    # per flop
+    clock = to_verilog(attribute(group, "clocked_on"), names)
+    inverted = re.fullmatch(r"\(~([A-Za-z_][A-Za-z0-9_]*)\)", clock)
+    if inverted:
+        clock, rise, fall, high = inverted.group(1), "negedge", "posedge", "1'b0"
+    else:
+        rise, fall, high = "posedge", "negedge", "1'b1"
+        if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", clock):
+            lines.append(f"  wire clocked = {clock};")
+            clock = "clocked"
+    low = "1'b1" if high == "1'b0" else "1'b0"
 
     # Outcome of each concrete clear and preset level
     outcomes = {(0, 0): (held[state], held[inverse]), (1, 0): ("1'b0", "1'b1"), (0, 1): ("1'b1", "1'b0")}
@@ -241,19 +251,17 @@ def flop_lines(group, names):
                 f"    else {inner[2]}")
 
     # CLOCK
-    # posedge also fires from and to X, and clocked_unknown tells a rise
-    # from X apart from a clean one. It is left set by a fall from 1 to X and
-    # cleared by a fall from X to 0, both of which posedge does not see. A
-    # clock tree may still be settling at time zero, so a change then only
-    # clears it.
-    lines += ["  initial clocked_unknown = clocked_x;",
-              "  always @(clocked_x)",
-              "    if (clocked_x) clocked_unknown = 1'b1;",
-              "    else if (clocked === 1'b0 || $realtime == 0) clocked_unknown = 1'b0;",
-              "  always @(posedge clocked) begin",
-              f"    if (clocked === 1'b1 && clocked_unknown === 1'b0) begin {held[state]} = next; {held[inverse]} = ~next; end",
-              f"    else begin {held[state]} = merge({state}, next); {held[inverse]} = merge({inverse}, ~next); end",
-              "    clocked_unknown = clocked !== 1'b1;",
+    # The rising event also fires from and to X, and clocked_unknown tells a
+    # rise from X apart from a clean one. The falling event sets it on a fall
+    # to X and clears it on a fall to the low level.
+    lines += [f"  initial clocked_unknown = {clock} !== 1'b0 && {clock} !== 1'b1;",
+              f"  always @({fall} {clock}) clocked_unknown = {clock} !== {low};",
+              f"  always @({rise} {clock}) begin",
+              f"    if ({clock} === {high} && clocked_unknown === 1'b0) begin "
+              f"{held[state]} = {next_state}; {held[inverse]} = ~{held[state]}; end",
+              f"    else begin {held[state]} = merge({state}, {next_state}); "
+              f"{held[inverse]} = merge({inverse}, ~{next_state}); end",
+              f"    clocked_unknown = {clock} !== {high};",
               "    " + branches(0, []),
               "  end"]
 

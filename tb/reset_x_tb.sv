@@ -141,11 +141,13 @@ module reset_x_tb;
     unknown_port[index] = port;
   endtask
 
+  bit stitched;
+
   task automatic check_known();
     watch(0, core_window, $isunknown(pix_valid), "pix_valid", $sformatf("%b", pix_valid));
     watch(1, core_window, $isunknown(pix_data[240]), "pix_data[240]", $sformatf("%b", pix_data[240]));
     watch(2, core_window, $isunknown(evt_valid), "evt_valid", $sformatf("%b", evt_valid));
-    watch(3, core_window, $isunknown(scan_out), "scan_out", $sformatf("%b", scan_out));
+    watch(3, core_window && !stitched, $isunknown(scan_out), "scan_out", $sformatf("%b", scan_out));
     watch(4, ahb_window, $isunknown(hreadyout), "hreadyout", $sformatf("%b", hreadyout));
     watch(5, ahb_window, $isunknown(hresp), "hresp", $sformatf("%b", hresp));
   endtask
@@ -162,13 +164,14 @@ module reset_x_tb;
 
   // RESET VALUES AND QUALIFIED DATA
   // The interface gives the outputs in reset. Before the chains are stitched
-  // in the back end scan_out is tied low, and after it only has to be known.
+  // in the back end scan_out is tied low. After it, scan_out carries the last
+  // flop of its chain, which the interface defines only in scan mode, so it
+  // is not watched.
   bit [5:0] violating;
-  bit       stitched;
 
   initial begin
     stitched = $test$plusargs("stitched");
-    if (stitched) $display("RESETX MODE scan chains stitched, scan_out checked for X only");
+    if (stitched) $display("RESETX MODE scan chains stitched, scan_out not watched outside scan mode");
   end
 
   task automatic expect_true(input int index, input bit open, input bit holds, input string text);
