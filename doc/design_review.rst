@@ -150,7 +150,7 @@ result is in the README's results table.
        repair delays only the rising-edge flops' data and breaks the 40 ps
        capture spread in ``func``.
      - The lane scan muxes take ``cclk`` from the register tree where the
-       lane flops are clocked 80 ps ahead of the core registers in
+       lane flops are clocked 60 ps ahead of the core registers in
        ``shift``, so the lane data pins need no hold buffers in either mode.
      - Per-lane capture report (``make lane-report``) on the routed
        database.

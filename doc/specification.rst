@@ -705,7 +705,7 @@ Clock trees
   34 capture flops of 40 ps.
 - In ``shift`` the lane data pins are timed against ``cclk`` with a minimum
   input delay of zero from the mean core arrival. The lane muxes therefore
-  take ``cclk`` from the level where the lane flops are clocked 80 ps ahead
+  take ``cclk`` from the level where the lane flops are clocked 60 ps ahead
   of the core registers in ``shift``. The lane data pins then need no hold
   buffers, which would delay the rising-edge capture flops' data more than
   the falling-edge ones and break the ``func`` capture spread. Only the few

@@ -162,7 +162,7 @@ proc remove_dangling_buffers {} {
 # core registers there, so that their data needs no hold buffers, which would
 # also skew the func capture window. Only the few paths from lane flops into
 # core flops then need hold buffers in shift.
-set lane_shift_lead 80.0
+set lane_shift_lead 60.0
 
 proc arrival_at {pin_name clock} {
     set pin [sta::find_pin $pin_name]

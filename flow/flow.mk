@@ -1,7 +1,10 @@
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_BUILD   ?= build/flow
-FLOW_THREADS ?= 8
+# Thread counts are fixed, since results repeat only at a fixed count.
+# Detailed routing takes most of the run, so it gets more of them.
+FLOW_THREADS  ?= 8
+ROUTE_THREADS ?= 14
 OPENROAD     ?= openroad
 
 RTL_FILES ?= rtl/msr_pkg.sv $(filter-out rtl/msr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -51,7 +54,7 @@ define stage
 	@test -f $(STAMPS)/$(1).sha
 endef
 
-.PHONY: synth floorplan place cts grt route final gds check-floorplan flow-clean
+.PHONY: synth floorplan place cts grt route final gds views check-floorplan flow-clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(FLOW_BUILD)/1_synth.v,\
@@ -80,7 +83,7 @@ grt: cts
 
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),$(FLOW_BUILD)/5_route.odb,\
-		$(OPENROAD_RUN) -log $(FLOW_LOGS)/5_2_route.log flow/route.tcl)
+		$(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(FLOW_LOGS)/5_2_route.log flow/route.tcl)
 
 # The ECO stage repairs what routing left and writes 6_eco.odb, a copy of the
 # routed database when there is nothing to repair.
@@ -97,6 +100,15 @@ gds: final
 		cp $(FLOW_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def && \
 		$(ORFS_MAKE) do-gds > $(FLOW_LOGS)/6_3_gds.log 2>&1 && \
 		cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/6_final.gds)
+
+# Timing models for each corner, the abstract, netlist, parasitics and SDCs
+# for chip integration
+views: gds
+	$(STAGE_ENV) VIEW_CORNER=slow $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
+		-log $(FLOW_LOGS)/7_views_slow.log flow/views.tcl
+	$(STAGE_ENV) VIEW_CORNER=fast $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
+		-log $(FLOW_LOGS)/7_views_fast.log flow/views.tcl
+	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/views/
 
 check-floorplan: place
 	$(STAGE_ENV) $(OPENROAD) -exit -no_init -python scripts/check_floorplan.py \
