@@ -353,9 +353,9 @@ proc report_cells {stage} {
 # SCAN LINKS
 # Once the trees exist the flow constrains only the links that leave a lane
 # or AHB flop for a cclk flop, with the same bound as the placement SDC.
-# scan_en and scan_in get the shift budget at the lane and AHB flops, where
-# the func SDC gives them the crossing bound, since they reach those flops
-# only in shift.
+# scan_en gets the shift budget at the lane and AHB flops, where the func SDC
+# gives it the crossing bound, since it changes only around shift. scan_in
+# keeps the crossing bound there, as sign-off times it in func.
 # Listing the links avoids a -through on every SI pin, whose path tags the
 # mean clock arrival then has to print for every register.
 proc clock_of_flop {inst} {
@@ -370,9 +370,7 @@ proc clock_of_flop {inst} {
 proc constrain_scan_links {} {
     unset_case_analysis [get_ports scan_en]
     set_max_delay 3000 -from [get_ports scan_en]
-    set other_clocks [get_clocks {lclk0 lclk1 lclk2 lclk3 hclk}]
-    set_max_delay 3000 -from [get_ports scan_en] -to $other_clocks
-    set_max_delay 3000 -from [get_ports scan_in*] -to $other_clocks
+    set_max_delay 3000 -from [get_ports scan_en] -to [get_clocks {lclk0 lclk1 lclk2 lclk3 hclk}]
     set launches {}
     set captures {}
     foreach inst [$::block getInsts] {

@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/clock.tcl
+source flow/extract.tcl
 read_libraries {slow fast}
 
 read_db $build/6_eco.odb
@@ -16,8 +17,7 @@ write_def $build/6_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $build/6_final.v
 
 # REPORTS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 write_spef $build/6_final.spef
 report_stage 6_final
 report_cells final

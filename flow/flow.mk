@@ -34,7 +34,7 @@ FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/load.tcl flow/floorplan.tcl flow
 PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/load.tcl flow/place.tcl flow/scan.tcl flow/scan_links.sdc $(FUNC_SDC)
 GRT_INPUTS       = $(STAMPS)/cts.sha flow/load.tcl flow/clock.tcl flow/grt.tcl $(FUNC_SDC)
 ROUTE_INPUTS     = $(STAMPS)/grt.sha flow/load.tcl flow/clock.tcl flow/route.tcl $(FUNC_SDC)
-FINAL_INPUTS     = $(STAMPS)/route.sha flow/load.tcl flow/clock.tcl flow/eco.tcl flow/final.tcl $(FUNC_SDC)
+FINAL_INPUTS     = $(STAMPS)/route.sha flow/load.tcl flow/clock.tcl flow/extract.tcl flow/eco.tcl flow/final.tcl $(FUNC_SDC) constraints/galatea_msr_func_scan.sdc
 GDS_INPUTS       = $(STAMPS)/final.sha flow/config.mk
 CTS_INPUTS       = $(STAMPS)/place.sha flow/load.tcl flow/clock.tcl flow/cts.tcl flow/cts_repair.tcl flow/shift.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
@@ -89,7 +89,7 @@ route: grt
 # routed database when there is nothing to repair.
 final: route
 	$(call stage,final,$(FINAL_INPUTS),$(FLOW_BUILD)/6_final.odb,\
-		$(OPENROAD_RUN) -log $(FLOW_LOGS)/6_1_eco.log flow/eco.tcl && \
+		$(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(FLOW_LOGS)/6_1_eco.log flow/eco.tcl && \
 		$(OPENROAD_RUN) -log $(FLOW_LOGS)/6_2_final.log flow/final.tcl)
 
 # The stream-out reads the LEFs relative to the DEF, so the DEF goes into the

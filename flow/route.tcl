@@ -19,8 +19,12 @@ detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $build/logs/5
 # The kit has no antenna rules, so this only confirms that none apply
 check_antennas -report_file $reports/5_2_antennas.rpt
 
+write_db $build/5_2_route_unfilled.odb
+
 # FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each flavour's rows need fillers with its own implant
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 check_supply_pins

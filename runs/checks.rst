@@ -55,3 +55,46 @@ which one packet store had been moved 6 um into its neighbour's halo. It
 reported the pair as closer than 1.08 um and stopped with an error. The
 floorplan check also exits with 2 when its settings file is missing, so that
 a check that cannot run never passes.
+
+Scan flush
+----------
+
+``scripts/scan_flush.py`` writes the netlist of a database, traces its
+eight chains against ``scan_chains.txt`` and shifts a pattern with one
+marker through them in Icarus. With ``--inject`` it ties the scan input of
+one flop in the middle of chain 2 low. On 3_place.odb the injected run
+failed and the plain run passed:
+
+.. code-block:: text
+
+   2 ... never - FAIL
+   check-scan-flush: FAIL (1 of 8 chains ...)
+
+A copy of ``scan_chains.txt`` with one line missing also failed (``chain 0
+differs from ...``).
+
+Four-state reset
+----------------
+
+``scripts/check_reset_x.py`` simulates a gate netlist with four-state cell
+models generated from the Liberty functions. With ``--inject`` the D pin of
+the flop behind ``pix_valid`` is tied to its own output, so that flop has
+no reset. On 1_synth.v it failed with two offences:
+
+.. code-block:: text
+
+   X pix_valid = x at 1.333 ns
+   VALUE pix_valid = x ... in reset, expected 0
+
+The same netlist without the injection passed (0 offences over 400 cclk
+cycles after release).
+
+Clock, lane and utilization reports
+-----------------------------------
+
+On 3_place.odb, which has no clock trees, ``scripts/clock_report.tcl`` and
+``scripts/lane_report.tcl`` failed with ``no clock tree built``. The lane
+report also stopped on a truncated SPEF (``leaves 70920 loaded drivers
+unannotated``), and both stop on a missing database.
+``scripts/utilization_report.py`` failed on 3_place.odb when held to the
+final band (50.8% against 51% to 55%) and with ``--slvt-share 0.001``.

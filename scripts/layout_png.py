@@ -57,6 +57,8 @@ def main():
             outline = db.DBox(0, 0, width, height).transformed(instance.dcplx_trans)
             canvas.shapes(layers["macros"]).insert(outline.to_itype(drawing.dbu))
             continue
+        if master.startswith("FILLER"):
+            continue
         kind = "taps" if master.startswith("TAP") else "cells"
         canvas.shapes(layers[kind]).insert(instance.bbox())
 

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/extract.tcl
 read_libraries {slow}
 
 # INPUTS
@@ -11,7 +12,7 @@ set odb_file $::env(ODB)
 set report_file $::env(REPORT)
 set spef_file [expr {[info exists ::env(SPEF_SLOW)] ? $::env(SPEF_SLOW) : ""}]
 set sdc_file [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/galatea_msr_func.sdc"}]
-foreach file [list $odb_file $sdc_file {*}$spef_file] {
+foreach file [list $odb_file $sdc_file {*}[expr {$spef_file eq "extract" ? "" : $spef_file}]] {
     if {![file readable $file]} {
         error "cannot read $file"
     }
@@ -32,6 +33,12 @@ proc load_parasitics {} {
         estimate_parasitics -placement
         return
     }
+
+    # SPEF_SLOW=extract extracts the routed database in this session
+    if {$::spef_file eq "extract"} {
+        extract_routed
+        return
+    }
     read_spef $::spef_file
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
@@ -40,7 +47,8 @@ proc load_parasitics {} {
         error "cannot read the annotation summary of $::spef_file"
     }
 
-    # Input ports that drive nothing carry no net in the SPEF and are let pass
+    # Input ports and cells (the tree builder's dummy loads) that drive
+    # nothing carry no net in the SPEF and are let pass
     set missing 0
     set section ""
     foreach row [split $text \n] {
@@ -51,7 +59,18 @@ proc load_parasitics {} {
         set name [string trim $row]
         if {$section eq "" || $name eq ""} continue
         set bterm [$::block findBTerm $name]
-        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]]} {
+        if {$bterm ne "NULL"} {
+            set net [$bterm getNet]
+            set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]]}]
+        } else {
+            set iterm [$::block findITerm $name]
+            if {$iterm eq "NULL"} {
+                error "cannot find the unannotated driver $name"
+            }
+            set net [$iterm getNet]
+            set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+        }
+        if {$loads} {
             incr missing
         }
     }
@@ -61,6 +80,8 @@ proc load_parasitics {} {
 }
 if {$spef_file eq ""} {
     set parasitics "estimated from placement (estimate_parasitics -placement), no SPEF given"
+} elseif {$spef_file eq "extract"} {
+    set parasitics "extracted from the routed database in this session, with the kit's via resistances"
 } else {
     set parasitics "SPEF $spef_file"
 }

@@ -10,7 +10,7 @@ gds = "build/flow/6_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/galatea_msr_func.sdc"]
+sdc = ["constraints/galatea_msr_func.sdc", "constraints/galatea_msr_func_scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -49,11 +49,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones and are stitched into eight chains after global placement; the RTL drives scan_out low"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["evt_data[63]"]
+reason = "event kinds run from 1 to 5, so the top bit of the four-bit kind field is always low"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[14]", "hwdata[15]", "hwdata[19]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "NONSEQ and SEQ are both taken as single transfers, so htrans[0] is not needed; no writable register field uses write data bits 14, 15, 19 or 21 to 31"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.write_gray*", "*.read_gray*", "*.u_fifo.read_binary[5]*"]
-reason = "lane FIFO pointers, 6-bit Gray, each into a two-flop synchronizer; synthesis merges the top Gray bit of the read pointer with the equal binary bit"
+from = ["*.write_gray*", "*.read_gray*"]
+reason = "lane FIFO pointers, 6-bit Gray, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

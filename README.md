@@ -17,27 +17,36 @@ notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-The design is not signed off: it has reached global placement, and the clock
-trees, routing, GDS and the full sign-off run are not built yet. Every figure
-below names the run and commit that made it; `signoff/pending` lists every
-open item, and `runs/` holds the run table and records.
+The design is not signed off. The full-size design is routed on M2 to M7
+with no router violation, streamed to GDS, and the whole sign-off ran on it
+in both modes (signoff-1 in `runs/`): 23 checks pass and six fail, and every
+miss stands in `signoff/pending` with its figure and cause. Figures below
+name the run that made them.
 
-| target | specification | measured | run, commit | state |
+| target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| link words per core cycle, sustained | at least 0.55 | 0.5555 | bench `workload`, eb28b66 | met |
-| testbench runs | all pass | 12 of 12 | `make bench`, eb28b66 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | `make mutants`, eb28b66 | met |
-| latency, every word | 13 + delay cycles | 10 to 13 + delay | every bench run, eb28b66 | met |
-| RTL coverage, lines and branches | 90% each | 98.5%, 98.1% | `make coverage`, 6f6e246 | met |
-| placed WNS, `func`, slow corner | no worse than -44 ps (5% of 888.8 ps) | -2.8 ps on functional pins; -159 ps on scan links between clocks, which the flow does not yet bound | place-3, 4817cf7 (place-2 alike) | met on functional paths, open on scan links |
-| cells | about 48,000 | 75,967 placed (72,087 at synthesis) | place-2, synth-1 | open |
-| utilization (cells, taps, macros over core) | 53% after routing | 50.3% at placement | place-2 | open until routing |
-| outline | 2:1 | 263.52 x 131.76 um | place-2 | met |
-| SLVT share | at most 25% of cells | 0.3% | place-2 | met so far |
-| cclk skew, insertion | 80 ps, 350 ps | not built yet | | open |
-| lclk insertion, capture spread | 120 ps, 40 ps | not built yet | | open |
-| static IR drop | 2.5% per rail | not built yet | | open |
-| hold, both corners | no violation | not built yet (ideal clocks: +17.2 ps) | place-2 | open |
+| link words per core cycle, sustained | at least 0.55 | 0.5555 | signoff-1 (bench) | met |
+| testbench runs, RTL and netlists | all pass | 12 of 12 on RTL; gate simulation 24 of 24 | signoff-1 | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | signoff-1 | met |
+| RTL coverage, lines and branches | 90% each | 98.5%, 98.1% | signoff-1 | met |
+| setup, `func` and `shift`, SS/TT/FF, extracted, 5% OCV | no violation | `shift` met; `func` -68.6 ps at SS on 15 scan-input links | signoff-1 | open |
+| hold, both modes, every corner | no violation | -1.7 ps at FF on four ring macro data pins | signoff-1 | open |
+| slew, capacitance | Liberty's limits | 194 pins over at SS, mostly constant nets | signoff-1 | open |
+| static IR drop | 2.5% per rail | 4.24% (VSS), 4.20% (VDD) at 223 mW | signoff-1 | open |
+| DRC, LVS, routing, antennas | clean | clean (antennas: no rules in the kit) | signoff-1 | met |
+| equivalence, RTL match | proved | proved, with `scan_en` at 0 | signoff-1 | met |
+| crossings | every crossing listed | one stale name in a listed scheme | signoff-1 | open |
+| cclk skew, insertion (slow corner) | 80 ps, 350 ps | see `runs/signoff-1.rst` | own clock report on signoff-1's database | see record |
+| lclk insertion, capture spread | 120 ps, 40 ps | see `runs/signoff-1.rst` | own lane report | see record |
+| utilization (cells, taps, macros over core) | 53% | 52.9% | signoff-1 | met |
+| outline | 2:1 | 263.52 x 131.76 um | signoff-1 | met |
+| cells | about 48,000 | 68,950 at synthesis, 77,930 placed | signoff-1 | open |
+| SLVT share | at most 25% of cells | 0.6% | own utilization report | met |
+
+RTL freeze is declared from this point on: an RTL change needs a reason from
+a report, a review or a failing test, named in its commit. The reports of
+the first full pass called for no RTL change. Their misses are in the
+clock tree, power grid and ECO scripts.
 
 ## Tools
 
@@ -54,8 +63,15 @@ Verilator 5, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts in
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make lint` | Verilator lint of the RTL |
 | `make cases` | writes `tests/cases/` from the reference model |
-| `make synth`, `make floorplan`, `make place` | the flow's stages, each saving its database in `build/flow/` |
-| `make signoff` | the whole sign-off run |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow's stages, each saving its database in `build/flow/` |
+| `make views` | timing models for each corner, abstract LEF, netlist, SPEF and SDCs in `build/flow/views/` |
+| `make check-reset-x`, `check-scan-flush` | the four-state reset simulation and the scan flush, on a netlist or database |
+| `make clock-report`, `lane-report`, `utilization-report` | the own reports on a database (`ODB=`, `SPEF_SLOW=extract` on a routed one) |
+| `make signoff` | rebuilds the block to GDS, runs the whole sign-off and then every own check |
 
-`make ci` took 31 minutes on a clean checkout (place-3). `build/` holds everything that is built. Each stage reruns only when the
-content of its inputs changes.
+`make ci` took 31 minutes on a clean checkout (place-3). `build/` holds
+everything that is built. Each stage reruns only when the content of its
+inputs changes. On this machine detailed routing takes about 40 minutes on
+14 threads and the full sign-off run 25 minutes on 8 jobs. `make signoff`
+has not yet been run from a clean checkout: the first full pass was built
+stage by stage (see `runs/signoff-1.rst`).
