@@ -12,7 +12,7 @@ read_spef $build/6_final.spef
 # One corner a session, since a timing model written with several corners
 # loaded takes the slow delays into the fast view.
 file mkdir $build/views
-write_timing_model -corner $corner -library_name galatea_msr_$corner $build/views/galatea_msr_$corner.lib
+write_timing_model -scene $corner -library_name galatea_msr_$corner $build/views/galatea_msr_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/views/galatea_msr.lef
 }

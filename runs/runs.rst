@@ -64,3 +64,47 @@ Cells are instances without fill, taps included where the stage has them.
      - 75,966
      - 10,283 with taps, macros excluded
      - place-3.rst
+   * - place-4
+     - 7acf8ea
+     - global placement with the scan links bounded, the start of cts-1
+     - -3.7
+     - -0.015
+     - +17.2 (ideal clocks)
+     - n/a
+     - n/a
+     - 76,350
+     - 10,419 with taps, macros excluded
+     - cts-1.rst
+   * - cts-1
+     - 868e44e to c3144ae
+     - clock trees, func and shift repair, five runs on place-4
+     - +1.4 (shift +6.7)
+     - 0.0
+     - +8.3 (shift +9.8), both corners
+     - n/a
+     - n/a
+     - 83,915
+     - 11,101 with taps, macros excluded
+     - cts-1.rst
+   * - route-1
+     - c3144ae, fill fix of b8e82cb
+     - global and detailed route; ECO stopped
+     - +0.1 at global route
+     - 0.0
+     - +5.0 at global route
+     - 0
+     - 0 router markers
+     - 83,999 (77,930 placed without fill and taps)
+     - 11,113 with taps, macros excluded
+     - route-1.rst
+   * - signoff-1
+     - b8e82cb (configuration before the allow entries)
+     - full sign-off on route-1's database, extracted, SS/TT/FF
+     - -68.6 (func SS)
+     - -0.330
+     - -1.7 (FF)
+     - 0
+     - 0 (drc)
+     - 77,930 placed
+     - 10,936 without taps, macros excluded
+     - signoff-1.rst

@@ -6,6 +6,14 @@ route-1 before any ECO (``6_final`` written straight from ``5_route``), with
 the configuration of this commit except the ``[[allow]]`` entries and the
 crossing name fixed after it. Wall time 25 min 1 s.
 
+The database was built stage by stage in one build folder, not by one
+``make signoff``: synthesis to placement by make (place-4); the clock tree
+stage by make, with its repair and shift sessions rerun by hand from the
+saved tree database and the stage stamp written by hand afterwards (cts-1);
+global and detailed route by make (route-1); then ``final.tcl`` by hand on a
+copy of ``5_route.odb`` in place of the ECO stage, and the stream-out with
+the flow's own command line.
+
 Verdict: SIGNOFF FAIL, 23 checks pass, six fail (structure, crossings, ir,
 slack, electrical, record), five are not applicable (frozen, antenna,
 rebuilt, levels, faults).
@@ -69,7 +77,24 @@ Causes and what followed
 Own checks on this database
 ---------------------------
 
-- utilization report: PASS, 52.9%, SLVT 0.6% of cells.
+The clock and lane reports read the slow-corner SPEF that sign-off
+extracted for this run, whose content equals the flow's ``6_final.spef``
+apart from its header.
+
+- clock report: FAIL on insertion. Skew 44.7 ps (target 80), latest
+  insertion 371.9 ps (target 350), mean register arrival 339.8 ps; macro
+  clock pins 338.3 to 371.9 ps.
+- lane report: PASS in every lane.
+- scan flush: PASS, eight chains, 12,839 flops, each pattern out at its
+  latency and polarity.
 - four-state reset run on ``6_final.v``: PASS, 0 offences over 400 cclk
-  cycles after release (77,954 instances, 12,839 scan flops).
-- clock, lane and scan flush reports: see signoff-2.
+  cycles after release (77,954 instances).
+- utilization report: PASS, 52.9%, SLVT 0.6% of cells.
+
+.. code-block:: text
+
+   figure                                lane 0    lane 1    lane 2    lane 3   target
+   insertion, lane                        102.8     111.9     108.6     105.6   <= 120
+   data - clock spread                     36.2      13.7      36.1      38.8   <= 40
+   setup slack                            322.0     369.8     346.5     321.7   >= 0
+   hold slack                              86.5      61.0      64.1      83.2   >= 0

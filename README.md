@@ -36,8 +36,10 @@ name the run that made them.
 | DRC, LVS, routing, antennas | clean | clean (antennas: no rules in the kit) | signoff-1 | met |
 | equivalence, RTL match | proved | proved, with `scan_en` at 0 | signoff-1 | met |
 | crossings | every crossing listed | one stale name in a listed scheme | signoff-1 | open |
-| cclk skew, insertion (slow corner) | 80 ps, 350 ps | see `runs/signoff-1.rst` | own clock report on signoff-1's database | see record |
-| lclk insertion, capture spread | 120 ps, 40 ps | see `runs/signoff-1.rst` | own lane report | see record |
+| cclk skew, insertion (slow corner) | 80 ps, 350 ps | 44.7 ps, 371.9 ps | own clock report, signoff-1's database | skew met, insertion open |
+| lclk insertion, capture spread | 120 ps, 40 ps | 103 to 112 ps, 14 to 39 ps | own lane report, signoff-1's database | met |
+| scan flush, every chain | each pattern out | 8 of 8 chains, 12,839 flops | own check, signoff-1's database | met |
+| no control output unknown after reset | none | 0 offences (gate netlist, Icarus) | own check, signoff-1's netlist | met |
 | utilization (cells, taps, macros over core) | 53% | 52.9% | signoff-1 | met |
 | outline | 2:1 | 263.52 x 131.76 um | signoff-1 | met |
 | cells | about 48,000 | 68,950 at synthesis, 77,930 placed | signoff-1 | open |
@@ -52,8 +54,13 @@ clock tree, power grid and ECO scripts.
 
 The project needs the installed `signoff` command (version 1.6d), which is
 its sign-off; only `SIGNOFF PASS` from it counts as signed off. It also uses
-Verilator 5, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts in
-`$FLOW_HOME`, with the ASAP7 platform, and Python 3.
+Verilator 5, Icarus Verilog 13 (the reset and scan simulations), Yosys with
+`read_slang`, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, with the
+ASAP7 platform, KLayout and Python 3. No item stands open as a fault of the
+command itself. The project's own checks cover what the command does not
+measure: the scan flush, the four-state reset run, cclk skew and insertion,
+the per-lane capture window, utilization and the SLVT share, and the
+floorplan rules.
 
 ## Use
 
