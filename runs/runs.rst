@@ -108,3 +108,14 @@ Cells are instances without fill, taps included where the stage has them.
      - 77,930 placed
      - 10,936 without taps, macros excluded
      - signoff-1.rst
+   * - signoff-2
+     - b8e82cb
+     - full sign-off, recorded, same database as signoff-1
+     - -68.6 (func SS)
+     - -0.330
+     - -1.7 (FF)
+     - 0
+     - 0 (drc)
+     - 77,930 placed
+     - 10,936 without taps, macros excluded
+     - signoff-2.rst

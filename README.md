@@ -19,15 +19,16 @@ notes for chip integration in `doc/integration.rst`.
 
 The design is not signed off. The full-size design is routed on M2 to M7
 with no router violation, streamed to GDS, and the whole sign-off ran on it
-in both modes (signoff-1 in `runs/`): 23 checks pass and six fail, and every
-miss stands in `signoff/pending` with its figure and cause. Figures below
-name the run that made them.
+in both modes. The recorded run (signoff-2 in `runs/`) gives SIGNOFF OPEN:
+25 checks pass, and electrical, slack and IR drop stay open, each on its
+row in `signoff/pending` with its figure and cause. Figures below name the
+run that made them; signoff-1 and signoff-2 read the same database.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
 | link words per core cycle, sustained | at least 0.55 | 0.5555 | signoff-1 (bench) | met |
 | testbench runs, RTL and netlists | all pass | 12 of 12 on RTL; gate simulation 24 of 24 | signoff-1 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | signoff-1 | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | signoff-1, signoff-2 | met |
 | RTL coverage, lines and branches | 90% each | 98.5%, 98.1% | signoff-1 | met |
 | setup, `func` and `shift`, SS/TT/FF, extracted, 5% OCV | no violation | `shift` met; `func` -68.6 ps at SS on 15 scan-input links | signoff-1 | open |
 | hold, both modes, every corner | no violation | -1.7 ps at FF on four ring macro data pins | signoff-1 | open |
@@ -35,7 +36,7 @@ name the run that made them.
 | static IR drop | 2.5% per rail | 4.24% (VSS), 4.20% (VDD) at 223 mW | signoff-1 | open |
 | DRC, LVS, routing, antennas | clean | clean (antennas: no rules in the kit) | signoff-1 | met |
 | equivalence, RTL match | proved | proved, with `scan_en` at 0 | signoff-1 | met |
-| crossings | every crossing listed | one stale name in a listed scheme | signoff-1 | open |
+| crossings, structure | every crossing and unused structure listed | all listed | signoff-2 | met |
 | cclk skew, insertion (slow corner) | 80 ps, 350 ps | 44.7 ps, 371.9 ps | own clock report, signoff-1's database | skew met, insertion open |
 | lclk insertion, capture spread | 120 ps, 40 ps | 103 to 112 ps, 14 to 39 ps | own lane report, signoff-1's database | met |
 | scan flush, every chain | each pattern out | 8 of 8 chains, 12,839 flops | own check, signoff-1's database | met |
