@@ -77,7 +77,7 @@ floorplan rules.
 | `make clock-report`, `lane-report`, `utilization-report` | the own reports on a database (`ODB=`, `SPEF_SLOW=extract` on a routed one) |
 | `make signoff` | rebuilds the block to GDS, runs the whole sign-off and then every own check |
 
-`make ci` took 31 minutes on a clean checkout (place-3). `build/` holds
+`make ci` took 31 minutes on a clean checkout of b8e82cb. `build/` holds
 everything that is built. Each stage reruns only when the content of its
 inputs changes. On this machine detailed routing takes about 40 minutes on
 14 threads and the full sign-off run 25 minutes on 8 jobs. `make signoff`
