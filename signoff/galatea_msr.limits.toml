@@ -82,3 +82,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_link_words_per_cycle"
 min = 0.55
+
+[[goal]]
+figure = "die_area_um2"
+max = 34722.0
