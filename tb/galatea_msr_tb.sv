@@ -580,6 +580,35 @@ module galatea_msr_tb;
     end
   end
 
+  // SCAN INPUTS
+  // The func SDC cuts the hold checks to every SI pin and bounds its setup
+  // checks like a crossing, which holds only while scan_en is low. A run fails
+  // on any other value of scan_en, and on scan_mode before its script enters
+  // scan mode. +scan_en_pulse=N drives scan_en high from cclk edge N for one
+  // cycle, to see this check fail.
+  bit     scan_part;
+  longint scan_en_pulse;
+
+  initial begin
+    scan_part = 1'b0;
+    if (!$value$plusargs("scan_en_pulse=%d", scan_en_pulse)) scan_en_pulse = -1;
+  end
+
+  always @(posedge cclk) begin
+    if (edge_count == scan_en_pulse) begin
+      #0.2 scan_en = 1'b1;
+    end else if (edge_count == scan_en_pulse + 1) begin
+      #0.2 scan_en = 1'b0;
+    end
+  end
+
+  always @(negedge cclk) begin
+    if (loaded && !failed) begin
+      if (scan_en !== 1'b0) fail("scan_en not low in a functional run");
+      if (scan_mode !== 1'b0 && !scan_part) fail("scan_mode not low before the scan part of the run");
+    end
+  end
+
   // AHB CHECK DURING hresetn
   bit hreset_seen;
 
@@ -794,6 +823,7 @@ module galatea_msr_tb;
           got = $fscanf(fd, "%d\n", values[0]);
           check_fields(got, 1);
           scan_mode = values[0][0];
+          scan_part = scan_part | values[0][0];
         end
         "rstn": begin
           got = $fscanf(fd, "%d\n", values[0]);

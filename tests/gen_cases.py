@@ -645,22 +645,44 @@ def run_sustain():
         content.quiet_from = None
         content.mode = "video"
     run.encode(6)
+
+    # 12 and 16 bits per component, which do not merge, so that the latency checks see every format
+    for bpc, ycbcr, line_pixels in ((12, True, (200, 320)), (16, False, (150, 240))):
+        for content in run.contents:
+            content.quiet()
+        run.encode_until_quiet()
+        switch = run.packets() + 2
+        table = full_table([(format_code(bpc), ycbcr)] * 4, delay=64)
+        run.commit(switch, table, write_at=run.time(switch - 2, 10))
+        run.encode(switch - run.packets())
+        for content in run.contents:
+            content.bpc = bpc
+            content.line_pixels = line_pixels
+            content.quiet_from = None
+            content.mode = "video"
+        run.encode(4)
     for content in run.contents:
         content.quiet()
     run.encode_until_quiet()
     run.encode(1)
-    run.read(COMMIT, 0x00030002, 0xFFFF0003)
+    run.read(COMMIT, 0x00050002, 0xFFFF0003)
     return run.finish()
 
 
-def quiet_and_switch(run, config, settings):
-    """Stream content ends its frame, the link carries blanking, and the next table becomes active."""
+def quiet_and_switch(run, config, settings, shadow_after=None):
+    """Stream content ends its frame, the link carries blanking, and the next table becomes active.
+    shadow_after is written to the shadow table right after the commit; it must not reach the table
+    that the commit made pending."""
     for content in run.contents:
         if content is not None:
             content.quiet()
     run.encode_until_quiet()
     switch = run.packets() + 2
     accepted = run.commit(switch, config, write_at=run.time(switch - 2, 10))
+    if shadow_after is not None:
+        for stream in range(4):
+            run.write(stream_cfg(stream), shadow_after.streams[stream].register())
+        run.shadow = shadow_after.copy()
     run.encode(switch - run.packets())
     for stream, setting in settings.items():
         run.contents[stream].resume(**setting)
@@ -687,9 +709,10 @@ def run_formats():
     run.write_shadow(tables[0])
     run.commit(2)
     run.encode(2 + 8)
+    # the shadow formats of the next table are written before the pending one is applied
     for phase in (1, 2):
         settings = {stream: {"bpc": phases[phase][0][stream][0]} for stream in range(4)}
-        quiet_and_switch(run, tables[phase], settings)
+        quiet_and_switch(run, tables[phase], settings, shadow_after=tables[2] if phase == 1 else None)
         run.encode(8)
     for content in run.contents:
         content.quiet()
@@ -778,6 +801,14 @@ def run_packets():
     schedule = {2: [1], 3: [2], 4: [3], 5: [1], 6: [2], 7: [3], 8: [1], 9: [0, 2], 10: [3], 11: [1]}
     for offset in range(0, 12):
         packet = first + offset
+
+        # window reads of stream 0 while its store is written on every cycle: each read that waits
+        # four cycles takes the port from a write buffer that still holds entries. The entries may be
+        # in the middle of being written, so only the response and the wait are checked.
+        if offset in (0, 1):
+            for index in range(3):
+                run.at(run.time(packet, 6 * (offset + 1) + 21 * index))
+                run.read(window(0, 40 + index, offset), 0, 0, bound=CORE_BOUND)
         if offset in (4, 7):
             name = run.snapshot(64 * packet + 20)
             for index in range(2):

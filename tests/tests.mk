@@ -1,0 +1,59 @@
+# ASSERTION RUNS
+# The sign-off bench builds without --assert, so the RTL's assertions and the
+# latency checks of tb/msr_latency_check.sv run here, on every case folder.
+# A case passes when the bench exits cleanly with BENCH PASS and the log holds
+# no BENCH FAIL, %Error or failed assertion. Two runs on bad inputs must fail:
+# scan_en pulsed high for one cycle, and the queue-wait limit lowered to one
+# cycle on the sustained run.
+TESTS_BUILD ?= build/tests
+TESTS_JOBS  ?= 4
+ASSERT_DIR  := $(TESTS_BUILD)/assert
+ASSERT_TB   := tb/galatea_msr_tb.sv tb/msr_latency_check.sv
+TEST_CASES  := $(sort $(notdir $(wildcard tests/cases/*)))
+
+.PHONY: assertions assertions-build assertions-fail
+
+$(ASSERT_DIR)/bench: $(RTL_SOURCES) $(wildcard rtl/models/*.sv) tb/kit_cells.sv $(ASSERT_TB)
+	mkdir -p $(ASSERT_DIR)
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-Wno-UNOPTFLAT -Wno-TIMESCALEMOD --top-module galatea_msr_tb -j $(TESTS_JOBS) \
+		--Mdir $(ASSERT_DIR)/obj -o ../bench \
+		rtl/models/*.sv tb/kit_cells.sv $(RTL_SOURCES) $(ASSERT_TB) > $(ASSERT_DIR)/build.log 2>&1 \
+		|| { tail -n 20 $(ASSERT_DIR)/build.log; exit 1; }
+
+assertions-build: $(ASSERT_DIR)/bench
+
+# A case folder that the bench cannot read fails like any other run.
+assertions: $(ASSERT_DIR)/bench
+	@test -n "$(TEST_CASES)" || { echo "no case folders in tests/cases"; exit 1; }
+	@status=0; \
+	for name in $(TEST_CASES); do \
+		log=$(ASSERT_DIR)/$$name.log; \
+		$(ASSERT_DIR)/bench +test=$$name > $$log 2>&1; code=$$?; \
+		if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log \
+			&& ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+			echo "PASS  $$name"; \
+		else \
+			echo "FAIL  $$name (exit $$code): $$(grep -m 1 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log)"; \
+			status=1; \
+		fi; \
+	done; \
+	grep -H '^latency check' $(ASSERT_DIR)/sustain.log $(ASSERT_DIR)/fill.log; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) assertions-fail || status=1; \
+	exit $$status
+
+assertions-fail: $(ASSERT_DIR)/bench
+	@log=$(ASSERT_DIR)/fail_scan_en.log; \
+	$(ASSERT_DIR)/bench +test=workload +scan_en_pulse=3000 > $$log 2>&1; \
+	if grep -q '^BENCH FAIL scan_en not low' $$log; then \
+		echo "PASS  scan_en pulse is caught: $$(grep -m 1 '^BENCH FAIL' $$log)"; \
+	else \
+		echo "FAIL  scan_en pulse was not caught, see $$log"; exit 1; \
+	fi
+	@log=$(ASSERT_DIR)/fail_queue_wait.log; \
+	$(ASSERT_DIR)/bench +test=sustain +latency_wait_limit=1 > $$log 2>&1; \
+	if grep -q 'waited 2 cycles in the queue, limit 1' $$log; then \
+		echo "PASS  queue-wait limit of one cycle is caught: $$(grep -m 1 'waited' $$log)"; \
+	else \
+		echo "FAIL  queue-wait limit of one cycle was not caught, see $$log"; exit 1; \
+	fi
