@@ -1,12 +1,29 @@
 # SCAN INPUTS IN FUNCTIONAL MODE
-# The functional SDC holds scan_en low, and every scan flop's SE pin is on
-# the scan_en net. The scan flop's function, (SE & SI) | (!SE & D), then
-# takes D alone, so no value on an SI pin reaches a flop in this mode.
-# Besides the checks conditioned on SE, the kit's scan flops carry
-# unconditional SI setup and hold checks, so the timer would still time the
-# chain links, five of which run from lane or AHB flops into core flops with
-# no phase relation. The links get the crossing bound and no hold check here,
-# and are timed in full in the shift mode.
-set scan_inputs [get_pins -hierarchical */SI]
-set_max_delay 800 -ignore_clock_latency -to $scan_inputs
-set_false_path -hold -to $scan_inputs
+# The functional SDC holds scan_en low, and every scan flop's SE pin is
+# driven from the scan_en port through buffers only (make check-scan-enable).
+# The scan flop's function, (SE & SI) | (!SE & D), then takes D alone, so no
+# value on an SI pin reaches a flop in this mode. The kit's scan flops still
+# carry unconditional SI checks, so the timer times every chain link.
+#
+# Links inside one clock (cclk to cclk, lane to lane, AHB to AHB, scan_in to
+# the cclk flops at the head of chains 5 to 7) are timed as they stand, and
+# need no exception. Only the links that change clock are bounded here.
+set other_clocks [get_clocks {lclk0 lclk1 lclk2 lclk3 hclk}]
+set core_scan_inputs [get_pins -of_objects [all_registers -clock cclk] -filter "name == SI"]
+set other_scan_inputs [get_pins -of_objects [all_registers -clock $other_clocks] -filter "name == SI"]
+
+# A chain leaves its lane or AHB clock once, through a lockup latch, into a
+# cclk flop. These five links have no phase relation here, so they get the
+# crossing bound of the functional SDC and no hold check. The shift mode
+# times them in full on cclk.
+set_max_delay 800 -ignore_clock_latency -from $other_clocks -to $core_scan_inputs
+set_false_path -hold -from $other_clocks -to $core_scan_inputs
+
+# scan_in enters chains 0 to 4 at a lane or AHB flop. The functional SDC
+# bounds scan_in into those clocks by 800 ps from the pin, but its input delay
+# already counts the cclk insertion delay and 40% of the cclk period, which
+# leaves under 90 ps for the input buffer and the wire. The bound here is the
+# shift window instead (a 5 ns period less the 40% taken outside), the one
+# the flow gives scan_en, since the value is ignored in this mode.
+set_max_delay 3000 -ignore_clock_latency -from [get_ports scan_in*] -to $other_scan_inputs
+set_false_path -hold -from [get_ports scan_in*] -to $other_scan_inputs

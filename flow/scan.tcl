@@ -41,23 +41,91 @@ proc scan_replace {} {
 
 # SCAN STITCHING
 # Chains 0 to 3 begin with lane 0 to 3 and chain 4 with the AHB registers, so
-# each chain leaves a lane or AHB clock at most once. Negative-edge flops come
-# first. The cclk flops follow, split by x into runs of equal length and
-# ordered in rows of alternating direction. A synchronizer's first stage is
-# always followed by its second.
+# each chain leaves a lane or AHB clock at most once, through a lockup latch.
+# Negative-edge flops come first. The cclk flops follow, split by x into runs
+# that make every chain the same length. Each chain starts at the flop
+# nearest its scan_in pin and ends at the one nearest its scan_out pin, both
+# on the south edge, so a run climbs in rows on one side of its pins and
+# comes back down on the other. A synchronizer's first stage is always
+# followed by its second.
+set lockup_master DLLx1_ASAP7_75t_L
+
 proc flop_center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc serpentine {flops bin} {
+proc pin_center {bterm} {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {from to} {
+    return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+proc nearest {flops point {skip {}}} {
+    set best ""
+    foreach flop $flops {
+        if {[dict exists $skip [$flop getName]]} continue
+        set gap [distance [flop_center $flop] $point]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $flop
+            set best_gap $gap
+        }
+    }
+    return $best
+}
+
+# Nearest neighbour from a point; the lane and AHB groups are small
+proc greedy_order {flops point skip} {
+    set first [nearest $flops $point $skip]
+    if {$first eq ""} {
+        set first [nearest $flops $point]
+    }
+    set order [list $first]
+    set left [lsearch -all -inline -not -exact $flops $first]
+    while {[llength $left]} {
+        set next [nearest $left [flop_center [lindex $order end]]]
+        lappend order $next
+        set left [lsearch -all -inline -not -exact $left $next]
+    }
+    return $order
+}
+
+proc rows {flops bin descending_first} {
     set keyed {}
     foreach flop $flops {
         lassign [flop_center $flop] x y
-        set row [expr {$y / $bin}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+        dict lappend keyed [expr {$y / $bin}] [list $x $flop]
     }
-    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+    set result {}
+    set index 0
+    foreach row [lsort -integer [dict keys $keyed]] {
+        set order [expr {($index % 2 == 0) == $descending_first ? "-decreasing" : "-increasing"}]
+        lappend result [lmap item [lsort -integer -index 0 $order [dict get $keyed $row]] {lindex $item 1}]
+        incr index
+    }
+    return $result
+}
+
+# Up on the left of split, from the split outwards in the first row, and down
+# on the right, so that the last row ends at the split again
+proc u_order {flops split bin} {
+    set left {}
+    set right {}
+    foreach flop $flops {
+        if {[lindex [flop_center $flop] 0] < $split} {
+            lappend left $flop
+        } else {
+            lappend right $flop
+        }
+    }
+    set order [concat {*}[rows $left $bin 1]]
+    foreach row [lreverse [rows $right $bin 1]] {
+        lappend order {*}$row
+    }
+    return $order
 }
 
 proc scan_stitch {report} {
@@ -65,30 +133,39 @@ proc scan_stitch {report} {
     set dbu [$block getDbUnitsPerMicron]
     set bin [expr {round(2.7 * $dbu)}]
 
-    # Domains and edges
-    set by_domain {}
-    foreach inst [$block getInsts] {
-        if {![string match SDF* [[$inst getMaster] getName]]} continue
-        set domain [clock_port [$inst findITerm CLK]]
-        set edge [expr {[string match SDFL* [[$inst getMaster] getName]] ? "fall" : "rise"}]
-        dict lappend by_domain $domain,$edge $inst
-    }
-    set heads {}
+    # Pins
+    set scan_in_at {}
+    set scan_out_at {}
     for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
-        dict set heads $chain {}
+        dict set scan_in_at $chain [pin_center [$block findBTerm "scan_in\[$chain\]"]]
+        dict set scan_out_at $chain [pin_center [$block findBTerm "scan_out\[$chain\]"]]
     }
-    foreach lane {0 1 2 3} {
-        foreach edge {fall rise} {
-            if {[dict exists $by_domain lclk$lane,$edge]} {
-                dict set heads $lane [concat [dict get $heads $lane] \
-                    [serpentine [dict get $by_domain lclk$lane,$edge] $bin]]
+
+    # Synchronizer stages, which neither start nor end a chain. The pattern is
+    # matched against the database names, whose brackets are escaped.
+    set first_stages {}
+    set stages {}
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]] && [string match $::sync_first_stage_pattern [$inst getName]]} {
+            dict set first_stages [$inst getName] 1
+            dict set stages [$inst getName] 1
+            set next [next_flop $inst]
+            if {$next ne ""} {
+                dict set stages [$next getName] 1
             }
         }
     }
-    foreach edge {fall rise} {
-        if {[dict exists $by_domain hclk,$edge]} {
-            dict set heads 4 [concat [dict get $heads 4] [serpentine [dict get $by_domain hclk,$edge] $bin]]
-        }
+    puts "scan: [dict size $first_stages] synchronizer first stages kept ahead of their second"
+
+    # Domains and edges
+    set by_domain {}
+    set domain_of {}
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set domain [clock_port [$inst findITerm CLK]]
+        dict set domain_of $inst $domain
+        set edge [expr {[string match SDFL* [[$inst getMaster] getName]] ? "fall" : "rise"}]
+        dict lappend by_domain $domain,$edge $inst
     }
     if {[dict exists $by_domain cclk,fall]} {
         error "scan: cclk has negative-edge flops, which need a chain order of their own"
@@ -99,7 +176,24 @@ proc scan_stitch {report} {
         }
     }
 
-    # cclk flops: runs by x, so that every chain ends up the same length
+    # Lane and AHB heads
+    set head_domains {0 lclk0 1 lclk1 2 lclk2 3 lclk3 4 hclk}
+    set heads {}
+    for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
+        set head {}
+        if {[dict exists $head_domains $chain]} {
+            set point [dict get $scan_in_at $chain]
+            foreach edge {fall rise} {
+                set key [dict get $head_domains $chain],$edge
+                if {![dict exists $by_domain $key]} continue
+                lappend head {*}[greedy_order [dict get $by_domain $key] $point $stages]
+                set point [flop_center [lindex $head end]]
+            }
+        }
+        dict set heads $chain $head
+    }
+
+    # cclk runs by x, so that every chain ends up the same length
     set core [dict get $by_domain cclk,rise]
     set total [llength $core]
     dict for {chain flops} $heads {
@@ -121,35 +215,66 @@ proc scan_stitch {report} {
         }
         set run [lrange $core $start [expr {$start + $count - 1}]]
         incr start $count
-        dict set chains $chain [concat $head [serpentine $run $bin]]
-    }
 
-    # Synchronizer stages stay together. The pattern is matched against the
-    # database names, whose brackets are escaped.
-    set first_stages {}
-    foreach inst [$block getInsts] {
-        if {[string match SDF* [[$inst getMaster] getName]] && [string match $::sync_first_stage_pattern [$inst getName]]} {
-            dict set first_stages [$inst getName] 1
+        # The split lies between the chain's pins, kept inside the middle
+        # half of the run so that both sides have rows
+        set low [lindex [flop_center [lindex $run 0]] 0]
+        set high [lindex [flop_center [lindex $run end]] 0]
+        set split [expr {([lindex [dict get $scan_in_at $chain] 0] + [lindex [dict get $scan_out_at $chain] 0]) / 2}]
+        set split [expr {min(max($split, $low + ($high - $low) / 4), $high - ($high - $low) / 4)}]
+
+        set tail [nearest $run [dict get $scan_out_at $chain] $stages]
+        set skip [dict merge $stages [dict create [$tail getName] 1]]
+        set first {}
+        if {![llength $head]} {
+            set first [nearest $run [dict get $scan_in_at $chain] $skip]
         }
+        set middle [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $run $tail] $first]
+        dict set chains $chain [concat $head $first [u_order $middle $split $bin] $tail]
     }
-    puts "scan: [dict size $first_stages] synchronizer first stages kept ahead of their second"
     set chains [keep_stages_together $chains $first_stages]
+
+    # Lockup latches where a chain leaves its lane or AHB clock
+    set lockups {}
+    dict for {chain flops} $chains {
+        dict set lockups $chain 0
+        set domains [lmap flop $flops {dict get $domain_of $flop}]
+        set elements {}
+        set changes 0
+        for {set index 0} {$index < [llength $flops]} {incr index} {
+            set flop [lindex $flops $index]
+            lappend elements $flop
+            set next [lindex $domains [expr {$index + 1}]]
+            if {$next eq "" || $next eq [lindex $domains $index]} continue
+            incr changes
+            if {[lindex $domains $index] eq "cclk" || $next ne "cclk" || $changes > 1} {
+                error "scan: chain $chain passes from [lindex $domains $index] to $next at [$flop getName]"
+            }
+            if {![string match SDFH* [[$flop getMaster] getName]]} {
+                error "scan: chain $chain leaves its clock on a negative-edge flop, [$flop getName]"
+            }
+            lappend elements [lockup_latch $block $flop "scan_lockup_$chain"]
+            dict incr lockups $chain
+        }
+        dict set chains $chain $elements
+    }
 
     # Connections
     set handle [open $report w]
-    dict for {chain flops} $chains {
+    dict for {chain elements} $chains {
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
         set net [$scan_in getNet]
         if {$net eq "NULL"} {
             set net [odb::dbNet_create $block "scan_in_$chain"]
             $scan_in connect $net
         }
-        foreach flop $flops {
-            [$flop findITerm SI] connect $net
-            set output [$flop findITerm QN]
+        foreach element $elements {
+            set latch [string match DLL* [[$element getMaster] getName]]
+            [$element findITerm [expr {$latch ? "D" : "SI"}]] connect $net
+            set output [$element findITerm [expr {$latch ? "Q" : "QN"}]]
             set net [$output getNet]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block "[$flop getName]_scan"]
+                set net [odb::dbNet_create $block "[$element getName]_scan"]
                 $output connect $net
             }
         }
@@ -158,13 +283,34 @@ proc scan_stitch {report} {
         $scan_out disconnect
         remove_dead_driver $old
         $scan_out connect $net
-        puts $handle "chain $chain: [llength $flops] flops from scan_in\[$chain\] to scan_out\[$chain\]"
-        foreach flop $flops {
-            puts $handle "  [$flop getName]"
+
+        set count [expr {[llength $elements] - [dict get $lockups $chain]}]
+        set head_gap [distance [flop_center [lindex $elements 0]] [dict get $scan_in_at $chain]]
+        set tail_gap [distance [flop_center [lindex $elements end]] [dict get $scan_out_at $chain]]
+        puts $handle "chain $chain: $count flops and [dict get $lockups $chain] lockup latches from scan_in\[$chain\] to scan_out\[$chain\]"
+        foreach element $elements {
+            puts $handle "  [$element getName]"
         }
-        puts "scan: chain $chain has [llength $flops] flops"
+        puts [format "scan: chain %d has %d flops and %d lockup latches, head %.1f um from scan_in, tail %.1f um from scan_out" \
+            $chain $count [dict get $lockups $chain] [expr {$head_gap / double($dbu)}] [expr {$tail_gap / double($dbu)}]]
     }
     close $handle
+}
+
+# The latch sits on its launching flop and takes that flop's clock net, so
+# the lane or AHB tree keeps it beside its other sinks. It is transparent
+# while the clock is low and so holds the launched bit for half a cycle.
+proc lockup_latch {block flop name} {
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_master] $name]
+    if {[$flop getGroup] ne "NULL"} {
+        error "scan: [$flop getName] is fenced, so no lockup latch can sit on it"
+    }
+    lassign [$flop getLocation] x y
+    $latch setLocation $x $y
+    $latch setOrient [$flop getOrient]
+    $latch setPlacementStatus PLACED
+    [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+    return $latch
 }
 
 # Removes the tie cell and buffers that drove a scan output before stitching

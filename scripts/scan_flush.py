@@ -36,18 +36,19 @@ def run(step, command, log, timeout, env=None):
 
 # CHAIN TRACE
 # Written by scripts/scan_netlist.tcl: one header line per chain, then one
-# line per flop with its capturing edge
+# line per flop with its capturing edge, or per lockup latch (low)
 def read_trace(path):
     chains = {}
     current = None
     with open(path) as handle:
         for line in handle:
-            header = re.match(r"chain (\d+) flops (\d+) inverters (\d+) end (.*)$", line)
-            flop = re.match(r"  (\S+) (rise|fall)$", line)
+            header = re.match(r"chain (\d+) flops (\d+) lockups (\d+) inverters (\d+) end (.*)$", line)
+            flop = re.match(r"  (\S+) (rise|fall|low)$", line)
             if header:
                 current = int(header.group(1))
-                chains[current] = {"count": int(header.group(2)), "inverters": int(header.group(3)),
-                                   "end": header.group(4).strip(), "flops": [], "edges": []}
+                chains[current] = {"count": int(header.group(2)), "lockups": int(header.group(3)),
+                                   "inverters": int(header.group(4)), "end": header.group(5).strip(),
+                                   "flops": [], "edges": []}
             elif flop and current is not None:
                 chains[current]["flops"].append(flop.group(1))
                 chains[current]["edges"].append(flop.group(2))
@@ -61,7 +62,7 @@ def read_listing(path):
     current = None
     with open(path) as handle:
         for line in handle:
-            header = re.match(r"chain (\d+): (\d+) flops from", line)
+            header = re.match(r"chain (\d+): (\d+) flops and (\d+) lockup latches from", line)
             if header:
                 current = int(header.group(1))
                 chains[current] = []
@@ -75,10 +76,15 @@ def read_listing(path):
 # Cycles from driving a bit on scan_in to seeing it on scan_out, both a
 # quarter period after the rising edge. Time is counted in quarter periods,
 # rising edges at multiples of four and falling edges two later. A flop
-# captures at the first edge of its own kind after its predecessor did.
+# captures at the first edge of its own kind after its predecessor did. A
+# lockup latch, open while the clock is low, passes a bit on at once while
+# open and otherwise at the next falling edge.
 def latency(edges):
     now = 1
     for edge in edges:
+        if edge == "low":
+            now += (2 - now) % 4 if now % 4 in (0, 1) else 0
+            continue
         offset = 0 if edge == "rise" else 2
         now += 1
         while now % 4 != offset:
@@ -214,9 +220,10 @@ def main():
             return fail(f"chain {chain} has no full record in the simulation output")
 
     # SDF cells have only QN, so each flop inverts, as does each inverter.
+    # The lockup latches pass their input on as it is.
     # The first pattern bit is the earliest cycle from which scan_out carries
     # the whole pattern, with the marker, in either polarity.
-    print(f"{'chain':>5} {'flops':>6} {'falling':>7} {'inverted':>8} {'latency':>7} {'first bit':>9} "
+    print(f"{'chain':>5} {'flops':>6} {'lockups':>7} {'falling':>7} {'inverted':>8} {'latency':>7} {'first bit':>9} "
           f"{'polarity':>8}  result")
     failures = 0
     for chain in range(CHAIN_COUNT):
@@ -235,7 +242,7 @@ def main():
                 break
         ok = first == expected and (polarity == "inverted") == inverted
         failures += not ok
-        print(f"{chain:>5} {found['count']:>6} {found['edges'].count('fall'):>7} {'yes' if inverted else 'no':>8} "
+        print(f"{chain:>5} {found['count']:>6} {found['lockups']:>7} {found['edges'].count('fall'):>7} {'yes' if inverted else 'no':>8} "
               f"{expected:>7} {first if first is not None else 'never':>9} {polarity:>8}  {'PASS' if ok else 'FAIL'}")
         if first is None:
             known = re.search(r"[01]", seen[chain])
@@ -245,7 +252,8 @@ def main():
     if failures:
         return fail(f"{failures} of {CHAIN_COUNT} chains do not shift the pattern at their length, {args.odb}")
     total = sum(found["count"] for found in chains.values())
-    print(f"check-scan-flush: PASS ({CHAIN_COUNT} chains, {total} flops, every pattern out at its latency "
+    lockups = sum(found["lockups"] for found in chains.values())
+    print(f"check-scan-flush: PASS ({CHAIN_COUNT} chains, {total} flops, {lockups} lockup latches, every pattern out at its latency "
           f"and polarity, {args.odb})")
     return 0
 

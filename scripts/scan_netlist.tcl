@@ -15,8 +15,9 @@ foreach inst [$block getInsts] {
 write_verilog -remove_cells [lsort -unique $physical] $::env(NETLIST_OUT)
 
 # CHAIN TRACE
-# Scan data may pass through buffers and inverters that repair inserted.
-# Returns {kind name inverted} for every SI pin or scan output reached.
+# Scan data may pass through buffers and inverters that repair inserted, and
+# through a lockup latch where the chain changes clock. Returns
+# {kind name inverted} for every SI pin, latch or scan output reached.
 proc scan_loads {net inverted} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -30,6 +31,8 @@ proc scan_loads {net inverted} {
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             lappend found [list flop [$inst getName] $inverted]
+        } elseif {[string match DLL* $master] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend found [list latch [$inst getName] $inverted]
         } elseif {[regexp {^(BUF|HB|INV)} $master]} {
             set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
             foreach output [$inst getITerms] {
@@ -46,6 +49,7 @@ set handle [open $::env(NETLIST_CHAINS) w]
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set flops {}
+    set lockups 0
     set inverters 0
     set end ""
     while {$net ne "NULL" && [llength $flops] <= 100000} {
@@ -61,10 +65,16 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
             break
         }
         set inst [$block findInst $name]
+        if {$kind eq "latch"} {
+            lappend flops [list $name low]
+            incr lockups
+            set net [[$inst findITerm Q] getNet]
+            continue
+        }
         lappend flops [list $name [expr {[string match SDFL* [[$inst getMaster] getName]] ? "fall" : "rise"}]]
         set net [[$inst findITerm QN] getNet]
     }
-    puts $handle "chain $chain flops [llength $flops] inverters $inverters end $end"
+    puts $handle "chain $chain flops [expr {[llength $flops] - $lockups}] lockups $lockups inverters $inverters end $end"
     foreach flop $flops {
         puts $handle "  [join $flop]"
     }

@@ -60,6 +60,11 @@ what = "unread_input"
 names = ["htrans[0]", "hwdata[14]", "hwdata[15]", "hwdata[19]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "NONSEQ and SEQ are both taken as single transfers, so htrans[0] is not needed; no writable register field uses write data bits 14, 15, 19 or 21 to 31"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where scan chains 0 to 4 leave their lane or AHB clock for cclk; each holds the shifted bit for half a cycle"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
