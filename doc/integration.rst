@@ -1,81 +1,248 @@
 Integration notes
 =================
 
-These notes are for the chip team that places two ``galatea_msr`` instances
-next to the PHY and the trigger and capture block. The ports and registers
-are given in the Galatea-MSR interface.
-
-Placement and pins
-------------------
-
-The block is a 2:1 rectangle with the lanes on the west edge, the pixel and
-event buses on the east edge, AHB, timestamp, ``cclk`` and ``rst_n`` on the
-north edge and the scan ports on the south edge. Lane 0 is the southmost
-lane. The west edge should abut the PHY's lane outputs, so that the forwarded
-clocks and data of one lane run the same length and layer to the pins. The
-east bus has no back-pressure and a 360 ps output budget, so the trigger and
-capture block should register it within a short reach.
-
-Signals use M1 to M7. M8 and M9 carry the supply mesh only, and the chip's
-grid connects to the block on M9.
-
-Clocks
-------
-
-- ``cclk`` at 1.125 GHz comes from the analyzer PLL and enters at the middle
-  of the north edge. In scan shift it runs at 200 MHz and clocks every flop.
-- ``lclk0`` to ``lclk3`` are forwarded by the PHY at 625 MHz, one per lane,
-  with data on both edges. At the pin, data must be valid from 400 ps before
-  to 160 ps after each edge. The lanes may be skewed by up to 16 lane words
-  against each other; the block deskews them on the block-start markers.
-- ``hclk`` at 250 MHz is the fabric clock. The three clock families are
-  asynchronous, and every crossing is inside the block.
-
-Resets
-------
-
-``rst_n`` is asynchronous and resets the core and the lane domains; its
-release is synchronized inside the block on each clock. It does not need the
-lane clocks to run: a lane whose clock is stopped stays in reset until its
-clock returns. ``hresetn`` follows AMBA and is released on ``hclk``; it
-resets the register interface alone, and the block keeps reconstructing
-video with the configuration that was active.
-
-Bring-up
---------
-
-1. Release ``rst_n`` and ``hresetn``.
-2. Write ``STREAM_CFG`` for each stream (start slot, slot count, format),
-   ``DELAY`` and ``CTRL``, then write 1 to ``COMMIT``.
-3. Poll ``COMMIT[0]`` for a refusal, or watch ``evt_data`` for the
-   configuration event. The table becomes active at the next transport
-   packet once the link is aligned (``STATUS[0]``).
-4. Read packets from the store window between ``STORE_RELEASE`` and the
-   committed write pointer, and write the new read pointer to
-   ``STORE_RELEASE`` to free them.
-
-A delay change needs the output disabled: commit with ``CTRL[0]`` clear,
-then commit the new delay with the output enabled.
-
-Power
------
-
-The static IR-drop limit is 2.5% per rail for the block alone. The chip's
-grid must keep its own share so that the two add up to the chip budget.
-The macro currents used for the block's analysis are 3 mW per ring macro,
-2 mW per packet store and 1.5 mW per lane FIFO.
-
-Scan
-----
-
-``scan_mode`` high selects ``cclk`` at the root of every lane clock and of
-``hclk`` and bypasses the reset synchronizers. ``scan_en`` shifts eight
-chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. The chains are stitched in
-the back end; until then ``scan_out`` is held low.
+The analyzer ASIC places two ``galatea_msr`` instances, one for each
+direction of its pass-through, between the PHY and the trigger and capture
+block. Each is one flat ASAP7 block of 263.52 x 131.76 um. The ports and
+registers are given in the Galatea-MSR interface, and the budgets below are
+those of the Galatea-MSR specification (Clocks, modes and resets).
 
 Hand-off views
 --------------
 
-The block is handed over as GDS, LEF, Liberty timing models at the slow and
-fast corners, the netlist, SPEF, the SDC of each mode, and the per-lane report
-of the capture window and lclk insertion.
+``make views`` writes every view into ``build/flow/views`` from the routed
+database of the flow. Each timing model is written in a session of its own,
+at its own corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``galatea_msr.gds``
+     - layout, streamed by the flow (the three memory macros are empty cells,
+       as the kit's fake memories have no layout)
+   * - ``galatea_msr.lef``
+     - abstract: size, every signal pin on its layer and edge, the VDD and
+       VSS straps on M9 as pins, and M1 to M9 blocked over the whole block
+   * - ``galatea_msr.v``
+     - netlist, without fill and tap cells
+   * - ``galatea_msr.spef``
+     - parasitics of the routed block, for both corners
+   * - ``galatea_msr_func.sdc``, ``galatea_msr_shift.sdc``
+     - constraints of each mode, written out after reading, with the port
+       budgets resolved to reference registers
+   * - ``galatea_msr_slow.lib``, ``galatea_msr_fast.lib``
+     - timing models in ``func`` at the slow (SS) and fast (FF) corners
+
+The kit's extraction rules hold one corner, so one SPEF serves both timing
+corners. The resolved SDCs read in OpenROAD or OpenSTA without anything from
+outside. Their timing exceptions keep the reasons given in the source
+constraints (``constraints/``), which ``write_sdc`` does not carry over.
+
+Pins
+----
+
+Lane 0 is the southmost lane. The west edge should abut the PHY's lane
+outputs, so that the forwarded clock and data of one lane run the same
+length and layer to the pins. Signals use M1 to M7, and M8 and M9 carry the
+supply only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - pins
+   * - west
+     - ``lclkN`` with ``laneN_data[16:0]`` beside it, lane 0 at 13 to 21 um
+       from the south edge and each next lane 30.24 um further north
+     - M4
+     - 72
+   * - north
+     - ``rst_n``, ``timestamp``, AHB (``hrdata`` at 80 to 98 um, the
+       inputs at 98 to 131 um), ``cclk`` at the middle
+     - M5
+     - 142
+   * - east
+     - ``pix_data``, ``pix_valid``, ``evt_data``, ``evt_valid``, south to
+       north, alternating
+     - M4, M6
+     - 322
+   * - south
+     - ``scan_in``, ``scan_out``, ``scan_mode``, ``scan_en``
+     - M5
+     - 18
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - reaches
+   * - ``cclk``
+     - 1.125 GHz in ``func``, 200 MHz in scan shift
+     - core, ring and packet macros, FIFO read sides; every flop in scan
+   * - ``lclk0`` to ``lclk3``
+     - 625 MHz, data on both edges
+     - one lane's 34 capture flops and its FIFO write side
+   * - ``hclk``
+     - 250 MHz
+     - AHB registers
+
+The three clock families are asynchronous, and every crossing is inside the
+block. The insertion of each clock from its pin is given in the timing
+models (``min_clock_tree_path`` and ``max_clock_tree_path``), and the lane
+figures in the Lane capture report.
+
+``rst_n`` alone is asynchronous and resets the core and the four lane
+domains. Its release is synchronized on each clock, and it does not need the
+lane clocks to run: a lane whose clock is stopped stays in reset until its
+clock returns. The AHB shadow registers keep their values, so the
+configuration must be committed again, and core-side accesses end with
+ERROR while the core is in reset.
+
+``hresetn`` alone resets the AHB domain. It follows AMBA, is released on
+``hclk`` and is timed as an AHB input. The shadow registers return to their
+reset values, the core keeps its active configuration, and video continues.
+A core-side access that is waiting is cancelled in the core without effect.
+
+Port budgets
+------------
+
+The block was closed against these budgets, with every input driven by
+``BUFx2_ASAP7_75t_L`` and every output loaded with 4 fF. Core and AHB
+budgets count from the clock as it arrives at the block's registers (the
+register nearest the mean arrival, named in the resolved SDC), so the chip
+must account for the block's insertion when it launches or captures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+   * - ``laneN_data``
+     - ``lclkN`` at the pin, both edges
+     - valid from 400 ps before to 160 ps after each edge
+   * - ``timestamp``
+     - ``cclk``
+     - input delay 400 ps max, 0 min
+   * - ``pix_*``, ``evt_*``
+     - ``cclk``
+     - output delay 360 ps max, 0 min
+   * - AHB inputs, ``hresetn`` included
+     - ``hclk``
+     - input delay 2.0 ns max, 0 min
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - ``hclk``
+     - output delay 2.0 ns max, 0 min
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``func``
+     - ``cclk``
+     - 40% of the period (355.5 ps) max, 0 min
+   * - every port but ``cclk`` and ``scan_mode`` in shift
+     - ``cclk``
+     - 40% of 5 ns (2.0 ns) max, 0 min
+
+Supply and power grid
+---------------------
+
+``VDD`` and ``VSS`` are pins on M9, twelve vertical straps each, 1.6 um
+wide, at a pitch of 21.6 um (VSS from x = 3.36 um, VDD from x = 5.36 um),
+running from 2.15 to 129.61 um. Below them the block's grid has M8 straps,
+M7, M6 and M5 straps, and M1 and M2 rails. The chip's grid must join the
+block on M9 at these straps, since M9 is blocked everywhere else over the
+block.
+
+The block's static IR-drop limit is 2.5% per rail, analysed with the block's
+own grid fed over the full length of every M9 strap. The chip's grid must
+hold the straps to that assumption and keep its own share of the chip
+budget. The analysis takes these macro powers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - power (mW each)
+   * - ``fakeregfile_128x64`` (delay rings)
+     - 16
+     - 3.0
+   * - ``fakeram7_128x64`` (packet stores)
+     - 4
+     - 2.0
+   * - ``fakeregfile_32x46`` (lane FIFOs)
+     - 4
+     - 1.5
+
+Scan
+----
+
+Eight chains run from ``scan_in[N]`` to ``scan_out[N]``, each on the south
+edge. The chains hold 1,605 flops each, and chain 7 holds 1,604. Lockup
+latches (``DLLx1_ASAP7_75t_L``) stand at the five links where a chain passes
+from a lane or the AHB clock to the core, so that a chain leaves each such
+clock at most once. The SDFH scan flops have only QN, so each chain's data
+is inverted at every stage. ``scan_out`` is defined only in scan mode.
+
+The test sequence is:
+
+1. Hold ``scan_mode`` at 1 for the whole test. The clock muxes then select
+   ``cclk`` at the root of every lane clock and of ``hclk``, and the reset
+   synchronizers are bypassed, so ``rst_n`` is timed as an input against
+   ``cclk``.
+2. Set ``scan_en`` to 1 and shift with ``cclk`` at up to 200 MHz.
+3. Set ``scan_en`` to 0 for the capture cycles, also at 200 MHz. Capture is
+   timed in the shift mode, where ``scan_en`` stays a timed input.
+
+Timing model limits
+-------------------
+
+The models are written by OpenROAD's ``write_timing_model`` from the routed
+block with its SPEF, in ``func`` only: shift timing needs the netlist with
+the SPEF and the shift SDC. They hold a scalar setup and hold value for each
+input and clock edge, and a load-dependent clock-to-output table for each
+output. The own model check (``make check-views``) times each model in a top
+that only instantiates the block, against the block's own timing under the
+same boundary, for the lane, timestamp, east and AHB ports. It found these
+limits:
+
+- The model carries no on-chip-variation derate, since the tool sets the
+  derates aside while it writes the model. The block's own timing, with its
+  5% derate, is up to 48 ps (slow) and 29 ps (fast) worse at the core and
+  AHB ports, and up to 10 ps worse at the lanes. The chip must keep this
+  margin on those ports, or time them flat.
+- Without derates, the lane ports agree with the block within 2 ps, and the
+  timestamp, east and AHB ports within 21 ps (slow) and 14 ps (fast). These
+  ports miss the check's tolerance of 5 ps. The largest differences are at
+  hold, where the model reads better than the block (AHB 21 ps slow, 14 ps
+  fast). Each output has one clock-to-output arc, which serves hold as well
+  as setup.
+- The models are written without the ports' driving cell, since the tool
+  would add its delay to every arc and the chip's own driver would count it
+  again. Each input's slew is then ideal in the model.
+
+These figures are from run views-1, on the database of the last full flow
+pass before release, and ``make check-views`` gives them again for the
+released database. The check found no worst interface path through a memory
+macro, so no model figure rests on the macros' typical-only timing views.
+Timing inside the block that involves the macros (with their 10% derate) is
+an estimate at every corner.
+
+Rebuilding the views
+--------------------
+
+From a clean checkout, with OpenROAD, OpenSTA, KLayout's Python module and
+the flow's ASAP7 platform installed:
+
+.. code-block:: text
+
+   make views          # flow to GDS, then the hand-off views
+   make check-views    # own checks of every view
+   make lane-report-doc
+
+``make views`` runs the whole flow first where its stages are out of date.

@@ -1,5 +1,13 @@
 source scripts/report_session.tcl
 
+# The session must hold the requested corner and no other, since the
+# report's figures are read without naming one
+set corner [expr {[info exists ::env(REPORT_CORNER)] && $::env(REPORT_CORNER) ne "" ? $::env(REPORT_CORNER) : "slow"}]
+set loaded [get_scenes]
+if {$loaded ne [list $corner]} {
+    error "the session holds the corners {$loaded}, not $corner alone"
+}
+
 set insertion_target [expr {[info exists ::env(LANE_INSERTION_TARGET)] ? $::env(LANE_INSERTION_TARGET) : 120}]
 set spread_target [expr {[info exists ::env(SPREAD_TARGET)] ? $::env(SPREAD_TARGET) : 40}]
 set slack_target [expr {[info exists ::env(SLACK_TARGET)] ? $::env(SLACK_TARGET) : 0}]
@@ -173,7 +181,7 @@ proc cell {value} {
     return [expr {$value eq "" ? "-" : [format %.1f $value]}]
 }
 
-line "Lane capture at the slow corner"
+line "Lane capture at the $corner corner"
 line
 line "database        $odb_file"
 line "parasitics      $parasitics"

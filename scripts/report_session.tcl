@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/extract.tcl
-read_libraries {slow}
+read_libraries [list [expr {[info exists ::env(REPORT_CORNER)] && $::env(REPORT_CORNER) ne "" ? $::env(REPORT_CORNER) : "slow"}]]
 
 # INPUTS
 foreach name {ODB REPORT} {
