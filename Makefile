@@ -6,8 +6,10 @@ RTL_SOURCES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(op
 include flow/flow.mk
 include flow/checks.mk
 include flow/reports.mk
+include flow/views.mk
+include tests/tests.mk
 
-.PHONY: lint cases check-cases bench mutants coverage early check-flow ci signoff clean
+.PHONY: lint cases check-cases bench mutants coverage early check-flow ci ci-rtl ci-flow signoff clean
 
 # RTL AND BENCH
 lint:
@@ -38,17 +40,27 @@ early: place
 
 check-flow: place check-floorplan
 
-# CI: bench, mutants and coverage, the flow through global placement, the early sign-off
-ci: check-cases bench mutants coverage check-flow early
+# CI
+# Two groups run side by side: the cases, bench, mutants, coverage and
+# assertion runs, and the flow through global placement with the early
+# sign-off. Sign-off jobs are cut to six so that the two fit the cores.
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target SIGNOFF_JOBS=6 ci-rtl ci-flow
+
+ci-rtl: check-cases bench mutants coverage assertions
+
+ci-flow: check-flow early
 
 # FULL SIGN-OFF
 # Rebuilds the block to GDS, runs every check of the command, then the
 # project's own checks. Each own check runs even when an earlier one failed,
 # and the target fails if any did.
-OWN_CHECKS = check-reset-x check-scan-flush clock-report lane-report utilization-report
+OWN_CHECKS = check-reset-x check-scan-flush check-scan-enable clock-report lane-reports utilization-report
+
+SIGNOFF_ARGS ?=
 
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS); \
 	status=$$?; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check NETLIST=$(FLOW_BUILD)/6_final.v \

@@ -1,8 +1,8 @@
 # MACRO CLOCK PINS
-# The tree builder gives macros a tree of their own, clocked well before the
-# registers. Their clock pins are taken off before the tree is built, and
-# each macro then gets a buffer of its own beside the nearest leaf buffer of
-# the register tree, so that it is clocked with the registers around it.
+# The tree builder balances a separate macro tree against the registers with
+# delay buffers at the root, which raised the register insertion by 45 ps.
+# The macro clock pins are therefore taken off before the tree is built and
+# get a short tree of their own afterwards.
 set macro_clock_pins {clk rclk wclk}
 
 proc detach_macro_clocks {} {
@@ -18,6 +18,60 @@ proc detach_macro_clocks {} {
         }
     }
     return $detached
+}
+
+# The lane FIFOs' write clocks get a buffer beside their lane mux, whose x1
+# output would otherwise drive the wire to the FIFO. The cclk pins get one
+# buffer beside each macro, a buffer for each group of macros and a root
+# buffer at the cclk pin.
+proc build_macro_tree {detached} {
+    set groups {}
+    foreach entry $detached {
+        lassign $entry iterm name
+        set net [$::block findNet $name]
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "fakeregfile_32x46" && [[$iterm getMTerm] getName] eq "wclk"} {
+            lassign [iterm_xy [driver_iterm $net]] x y
+            add_clock_buffer clkbuf_macro_[$net getId] BUFx12_ASAP7_75t_SL $net [list $iterm] $x $y
+            continue
+        }
+        if {[$net getName] ne "cclk"} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] was on [$net getName], not the cclk port net"
+        }
+        set master [[$inst getMaster] getName]
+        lassign [iterm_xy $iterm] x y
+        set group [expr {$master eq "fakeregfile_128x64" ? ($y > [[$::block getCoreArea] yMax] / 2 ? "rings_north" : "rings_south") : $master}]
+        dict lappend groups $group [list $inst $iterm]
+    }
+    set port_net [[$::block findBTerm cclk] getNet]
+    set box [[$::block findBTerm cclk] getBBox]
+    set root [add_clock_buffer clkbuf_macros BUFx16f_ASAP7_75t_SL $port_net {} \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2000}]]
+    set root_net [[$root findITerm Y] getNet]
+    set count 0
+    dict for {group members} $groups {
+        set by_macro {}
+        foreach member $members {
+            lassign $member inst iterm
+            dict lappend by_macro [$inst getName] $iterm
+        }
+        set xs {}
+        set ys {}
+        dict for {macro iterms} $by_macro {
+            lassign [iterm_xy [lindex $iterms 0]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set group_buffer [add_clock_buffer clkbuf_macros_$group BUFx16f_ASAP7_75t_SL $root_net {} \
+            [mean_of $xs] [mean_of $ys]]
+        set group_net [[$group_buffer findITerm Y] getNet]
+        dict for {macro iterms} $by_macro {
+            lassign [iterm_xy [lindex $iterms 0]] x y
+            add_clock_buffer clkbuf_macro_$count BUFx8_ASAP7_75t_SL $group_net $iterms $x $y
+            incr count
+        }
+        puts "cts: macro group $group, [dict size $by_macro] macros"
+    }
 }
 
 proc is_clock_buffer {inst} {
@@ -90,44 +144,6 @@ proc add_clock_buffer {name master from sinks x y} {
     return $inst
 }
 
-proc attach_macro_clocks {detached} {
-    set pins {}
-    foreach entry $detached {
-        lassign $entry iterm name
-        dict lappend pins [list [[$iterm getInst] getName] $name] $iterm
-    }
-    set count 0
-    dict for {key iterms} $pins {
-        lassign $key macro name
-        set root [$::block findNet $name]
-        lassign [iterm_xy [lindex $iterms 0]] pin_x pin_y
-        set best ""
-        foreach leaf [lindex [tree_nets $root] 1] {
-            set driver [driver_iterm $leaf]
-            if {$driver eq ""} continue
-            lassign [iterm_xy $driver] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $leaf
-                set best_distance $distance
-            }
-        }
-        set parent [expr {$best eq "" ? "" : [driver_input_net $best]}]
-        if {$parent eq ""} {
-            foreach iterm $iterms {
-                $iterm connect $root
-            }
-            puts "cts: $macro on $name, which has no buffered tree"
-            continue
-        }
-        lassign [iterm_xy [driver_iterm $best]] x y
-        add_clock_buffer clkbuf_macro_$count BUFx12_ASAP7_75t_L $parent $iterms $x $y
-        puts [format "cts: %s on a buffer beside %s (%.1f um from the pin)" $macro [$best getName] \
-            [expr {$best_distance / 1000.0}]]
-        incr count
-    }
-}
-
 # Buffers left driving nothing once their sinks have moved
 proc remove_dangling_buffers {} {
     set removed 0
@@ -149,6 +165,131 @@ proc remove_dangling_buffers {} {
         }
     }
     return $removed
+}
+
+# ROOT AND FLAVOUR
+# The port driver model took 41 ps to charge the wire from the north pin to
+# the tree's root buffers, so a strong buffer stands at the pin instead.
+proc add_root_buffer {master} {
+    set port [$::block findBTerm cclk]
+    set net [$port getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    set box [$port getBBox]
+    set core [$::block getCoreArea]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
+    set y [expr {[$core yMax] - 2 * $row_height}]
+    add_clock_buffer clkbuf_root $master $net $sinks $x $y
+    puts "cts: cclk root buffer $master at the pin, [llength $sinks] loads moved"
+}
+
+# Buffers of the cclk tree, through the clock gates but not into the lane and
+# AHB muxes, whose trees are their own
+proc cclk_tree_buffers {} {
+    set nets [list [[$::block findBTerm cclk] getNet]]
+    set buffers {}
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach iterm [[lindex $nets $i] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[is_clock_buffer $inst]} {
+                lappend buffers $inst
+            } elseif {![string match ICG* $master] || [[$iterm getMTerm] getName] ne "CLK"} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return [lsort -unique $buffers]
+}
+
+proc swap_to_slvt {buffers} {
+    set swapped 0
+    foreach buffer $buffers {
+        set master [[$buffer getMaster] getName]
+        if {![string match *_ASAP7_75t_L $master]} continue
+        regsub {_L$} $master {_SL} faster
+        $buffer swapMaster [[ord::get_db] findMaster $faster]
+        incr swapped
+    }
+    return $swapped
+}
+
+# MACRO CLOCK ADVANCE
+# A macro's view asks for 50 ps of hold on every input, which its write data
+# bought with about 6,100 hold buffers when the macro was clocked with the
+# registers that launch into it. The tree builder gives the macros a tree of
+# their own, well ahead of the registers, and a chain of delay buffers at
+# that tree's root sets its mean arrival this much ahead of the registers'
+# mean, as the specification's clock section derives.
+set macro_clock_advance 70.0
+
+# Top buffer above each macro clock pin whose tree clocks no register
+proc macro_tree_roots {} {
+    set roots {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni $::macro_clock_pins || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set root ""
+            while {1} {
+                set driver [driver_iterm $net]
+                if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} break
+                if {[llength [lindex [tree_nets $net] 1]]} break
+                set root [$driver getInst]
+                set net [driver_input_net $net]
+            }
+            if {$root eq ""} {
+                puts "cts: [$inst getName]/[[$iterm getMTerm] getName] hangs on [$net getName] with no buffer of its own"
+                continue
+            }
+            dict lappend roots [$root getName] $iterm
+        }
+    }
+    return $roots
+}
+
+proc mean_pin_arrival {pins clock} {
+    sta::worst_slack_cmd max
+    return [mean_of [lmap iterm $pins {arrival_at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $clock}]]
+}
+
+proc delay_macro_trees {advance} {
+    set count 0
+    dict for {name pins} [macro_tree_roots] {
+        set root [$::block findInst $name]
+        if {[llength [lindex [tree_nets [[$root findITerm Y] getNet]] 1]]} {
+            error "macro tree below $name also clocks registers"
+        }
+        set clock [clock_port [lindex $pins 0]]
+        set goal [expr {[mean_clock_arrival $clock slow] - $advance}]
+        set start [mean_pin_arrival $pins $clock]
+        set stages 0
+        while {1} {
+            estimate_parasitics -placement
+            set mean [mean_pin_arrival $pins $clock]
+            if {$mean >= $goal - 6.0 || $stages == 12} break
+            set input [$root findITerm A]
+            lassign [iterm_xy $input] x y
+            add_clock_buffer clkbuf_macro_delay_$count BUFx2_ASAP7_75t_L [$input getNet] [list $input] $x $y
+            incr count
+            incr stages
+        }
+        set times [lmap iterm $pins {arrival_at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $clock}]
+        puts [format "cts: macro tree %s on %s, %d pins from %.1f to %.1f ps (%.1f to %.1f), goal %.1f, %d delay stages" \
+            $name $clock [llength $pins] $start $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $goal $stages]
+    }
 }
 
 # CLOCK BRANCHES
@@ -200,8 +341,15 @@ proc branch_arrival {net clock} {
 proc balance_branches {} {
     set buffer_delay 25.0
     set cclk_mean [mean_clock_arrival cclk slow]
+    set macro_nets {}
+    dict for {name pins} [macro_tree_roots] {
+        foreach net [lindex [tree_nets [[[$::block findInst $name] findITerm Y] getNet]] 0] {
+            dict set macro_nets [$net getName] 1
+        }
+    }
     set candidates {}
     foreach net [lindex [tree_nets [[$::block findBTerm cclk] getNet]] 0] {
+        if {[dict exists $macro_nets [$net getName]]} continue
         set driver [driver_iterm $net]
         if {$driver eq ""} {
             set time 0.0
@@ -249,7 +397,7 @@ proc balance_branches {} {
             }
         }
         lassign $best net time x y
-        add_clock_buffer clkbuf_branch_$count BUFx8_ASAP7_75t_L $net [list $iterm] $x $y
+        add_clock_buffer clkbuf_branch_$count BUFx8_ASAP7_75t_SL $net [list $iterm] $x $y
         incr count
         puts [format "cts: %s/%s branch %.1f ps, starts %.1f ps, now on %s at %.1f ps (target %.1f)" \
             [$inst getName] $pin $branch $starts [$net getName] $time $target]
@@ -329,9 +477,13 @@ proc report_cells {stage} {
     set macro_area 0.0
     set cells 0
     set slvt 0
+    set hold 0
     foreach inst [$::block getInsts] {
         set master [$inst getMaster]
         if {[string match {FILL*} [$master getName]] || [string match {DECAP*} [$master getName]]} continue
+        if {[string match hold* [$inst getName]]} {
+            incr hold
+        }
         set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
@@ -345,57 +497,15 @@ proc report_cells {stage} {
     }
     set core [$::block getCoreArea]
     set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
-    puts [format "%s: %d cells, %.1f um2 of cells and taps, %.1f um2 of macros, utilization %.1f%%, SLVT %.1f%%" \
+    puts [format "%s: %d cells, %.1f um2 of cells and taps, %.1f um2 of macros, utilization %.1f%%, SLVT %.1f%%, %d hold buffers" \
         $stage $cells $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}] \
-        [expr {100.0 * $slvt / $cells}]]
+        [expr {100.0 * $slvt / $cells}] $hold]
 }
 
 # SCAN LINKS
-# Once the trees exist the flow constrains only the links that leave a lane
-# or AHB flop for a cclk flop, with the same bound as the placement SDC.
-# scan_en gets the shift budget at the lane and AHB flops, where the func SDC
-# gives it the crossing bound, since it changes only around shift. scan_in
-# keeps the crossing bound there, as sign-off times it in func.
-# Listing the links avoids a -through on every SI pin, whose path tags the
-# mean clock arrival then has to print for every register.
-proc clock_of_flop {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    set name [$net getName]
-    if {![info exists ::flop_clock($name)]} {
-        set ::flop_clock($name) [clock_port [$inst findITerm CLK]]
-    }
-    return $::flop_clock($name)
-}
-
+# The flow times the chain links as sign-off's functional mode does, with
+# scan_en freed for its tree and the shift paths' repair.
 proc constrain_scan_links {} {
-    unset_case_analysis [get_ports scan_en]
-    set_max_delay 3000 -from [get_ports scan_en]
-    set_max_delay 3000 -from [get_ports scan_en] -to [get_clocks {lclk0 lclk1 lclk2 lclk3 hclk}]
-    set launches {}
-    set captures {}
-    foreach inst [$::block getInsts] {
-        if {![string match SDF* [[$inst getMaster] getName]]} continue
-        set driver [driver_iterm [[$inst findITerm SI] getNet]]
-        for {set depth 0} {$depth < 6 && $driver ne "" && ![is_flop [$driver getInst]]} {incr depth} {
-            set input ""
-            foreach iterm [[$driver getInst] getITerms] {
-                if {[$iterm isInputSignal]} {
-                    set input $iterm
-                }
-            }
-            set driver [expr {$input eq "" ? "" : [driver_iterm [$input getNet]]}]
-        }
-        if {$driver eq "" || ![is_flop [$driver getInst]]} continue
-        set launch [$driver getInst]
-        if {[clock_of_flop $inst] eq "cclk" && [clock_of_flop $launch] ne "cclk"} {
-            lappend launches [get_cells [$launch getName]]
-            lappend captures [get_pins [$inst getName]/SI]
-        }
-    }
-    if {![llength $launches]} {
-        error "no scan link leaves a lane or AHB flop"
-    }
-    puts "scan links: [llength $launches] from lane or AHB flops into cclk flops"
-    set_max_delay 800 -ignore_clock_latency -from $launches -to $captures
-    set_false_path -hold -from $launches -to $captures
+    read_sdc_strict constraints/galatea_msr_func_scan.sdc
+    read_sdc_strict flow/scan_links.sdc
 }

@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/clock.tcl
+source flow/scan.tcl
 read_libraries {slow fast}
 
 read_db $build/4_0_tree.odb
@@ -13,6 +14,9 @@ set_flow_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 set kit_cells [record_kit_cells]
 estimate_parasitics -placement
+delay_macro_trees $macro_clock_advance
+regroup_chains $build/scan_chains.txt
+estimate_parasitics -placement
 report_stage 4_0_tree
 
 # LEGALIZATION
@@ -21,8 +25,11 @@ estimate_parasitics -placement
 
 # REPAIR
 # Hold is repaired at both corners with 10 ps kept in hand for routing and
-# extraction.
+# extraction. The scan_mode net is repaired with its case analysis lifted,
+# as in placement.
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 check_kit_cells $kit_cells

@@ -297,6 +297,15 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # POWER
 source flow/pdn.tcl
 
+# CONSTANT NETS
+# Synthesis leaves one tie cell of each kind for the whole die, and their nets
+# reached 1,250 pins. Each constant pin gets a tie cell of its own, which
+# placement puts beside it. The split comes after the core is sized, within
+# its growth allowance.
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+global_connect
+
 # CHECKS
 check_supply_pins
 foreach net {VDD VSS} {

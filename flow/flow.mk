@@ -10,6 +10,7 @@ OPENROAD     ?= openroad
 RTL_FILES ?= rtl/msr_pkg.sv $(filter-out rtl/msr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC  ?= constraints/galatea_msr_func.sdc
 SHIFT_SDC ?= constraints/galatea_msr_shift.sdc
+FUNC_SCAN_SDC ?= constraints/galatea_msr_func_scan.sdc
 
 ORFS_WORK    := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/galatea_msr/base
@@ -31,12 +32,12 @@ OPENROAD_RUN = $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
 
 SYNTH_INPUTS     = flow/config.mk $(RTL_FILES)
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/load.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FUNC_SDC)
-PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/load.tcl flow/place.tcl flow/scan.tcl flow/scan_links.sdc $(FUNC_SDC)
-GRT_INPUTS       = $(STAMPS)/cts.sha flow/load.tcl flow/clock.tcl flow/grt.tcl $(FUNC_SDC)
+PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/load.tcl flow/place.tcl flow/scan.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC)
+GRT_INPUTS       = $(STAMPS)/cts.sha flow/load.tcl flow/clock.tcl flow/grt.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC)
 ROUTE_INPUTS     = $(STAMPS)/grt.sha flow/load.tcl flow/clock.tcl flow/route.tcl $(FUNC_SDC)
-FINAL_INPUTS     = $(STAMPS)/route.sha flow/load.tcl flow/clock.tcl flow/extract.tcl flow/eco.tcl flow/final.tcl $(FUNC_SDC) constraints/galatea_msr_func_scan.sdc
+FINAL_INPUTS     = $(STAMPS)/route.sha flow/load.tcl flow/clock.tcl flow/extract.tcl flow/eco.tcl flow/final.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC)
 GDS_INPUTS       = $(STAMPS)/final.sha flow/config.mk
-CTS_INPUTS       = $(STAMPS)/place.sha flow/load.tcl flow/clock.tcl flow/cts.tcl flow/cts_repair.tcl flow/shift.tcl $(FUNC_SDC) $(SHIFT_SDC)
+CTS_INPUTS       = $(STAMPS)/place.sha flow/load.tcl flow/clock.tcl flow/scan.tcl flow/cts.tcl flow/cts_repair.tcl flow/shift.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC)
 
 # STAGES
 # A stage reruns when the hash of its inputs' contents differs from the one
@@ -54,7 +55,7 @@ define stage
 	@test -f $(STAMPS)/$(1).sha
 endef
 
-.PHONY: synth floorplan place cts grt route final gds views check-floorplan flow-clean
+.PHONY: synth floorplan place cts grt route final gds check-floorplan flow-clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(FLOW_BUILD)/1_synth.v,\
@@ -100,15 +101,6 @@ gds: final
 		cp $(FLOW_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def && \
 		$(ORFS_MAKE) do-gds > $(FLOW_LOGS)/6_3_gds.log 2>&1 && \
 		cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/6_final.gds)
-
-# Timing models for each corner, the abstract, netlist, parasitics and SDCs
-# for chip integration
-views: gds
-	$(STAGE_ENV) VIEW_CORNER=slow $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
-		-log $(FLOW_LOGS)/7_views_slow.log flow/views.tcl
-	$(STAGE_ENV) VIEW_CORNER=fast $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
-		-log $(FLOW_LOGS)/7_views_fast.log flow/views.tcl
-	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/views/
 
 check-floorplan: place
 	$(STAGE_ENV) $(OPENROAD) -exit -no_init -python scripts/check_floorplan.py \

@@ -24,17 +24,21 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_cong
 
 # REPAIR
 # Estimates from the global routes replace the placement ones. Hold keeps
-# 5 ps in hand for extraction.
+# 10 ps in hand. The first pass kept 5 ps here and still missed sign-off's
+# fast-corner hold by 1.7 ps after routing.
 estimate_parasitics -global_routing
 report_stage 5_0_grt_before
+# scan_mode with its case analysis lifted, as in placement
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 check_kit_cells $kit_cells
 global_route -start_incremental
 detailed_placement

@@ -32,18 +32,29 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -timing_driven_net
 
 # SCAN CHAINS
 scan_stitch $build/scan_chains.txt
+read_sdc_strict constraints/galatea_msr_func_scan.sdc
 read_sdc_strict flow/scan_links.sdc
 
 # REPAIR
+# The func SDC holds scan_mode constant, which keeps repair off its net, so
+# the case analysis is lifted for the electrical repair. scan_en is free
+# since the scan link constraints.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 write_db $build/3_1_place_repaired.odb
 
 # Setup repair may swap to SLVT; the floorplan check holds the share.
 # Only the worst tenth of the violating endpoints is worked on here, since
 # paths that miss by far need RTL changes rather than sizing.
 repair_timing -setup -repair_tns 10
+
+# Setup repair loads some nets past the slew limit again
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
 
 set changed 0
 dict for {name master} $kit_cells {
@@ -77,7 +88,13 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/3_place_hold.rpt
+unset_case_analysis [get_ports scan_mode]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+set_case_analysis 0 [get_ports scan_mode]
+set handle [open $reports/3_place_electrical.rpt]
+set electrical [regexp -all {VIOLATED} [read $handle]]
+close $handle
+puts "place: $electrical slew, capacitance or fanout violations"
 
 # Worst setup paths grouped by the units of their start and end registers
 proc unit_of {name} {

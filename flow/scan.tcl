@@ -401,3 +401,143 @@ proc next_flop {flop} {
     }
     return ""
 }
+
+# CLOCK-AWARE ORDER
+# Links between flops on different leaf nets of the clock tree carry the skew
+# between those leaves, and hold repair then buys each with buffers in both
+# modes. Once the trees exist the cclk part of each chain is regrouped by
+# leaf net, in the order the groups first appear along the chain, so that
+# only the moves between groups see skew. The first flop after the chain's
+# head and its last flop keep their places, and a synchronizer's second
+# stage stays behind its first.
+proc scan_output {inst} {
+    foreach pin {QN Q} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    error "scan: [$inst getName] has no output"
+}
+
+# The chain's elements from scan_in to scan_out, through buffers on the links
+proc chain_elements {chain} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set elements {}
+    while {1} {
+        set found ""
+        set nets [list $net]
+        for {set i 0} {$i < [llength $nets] && $found eq ""} {incr i} {
+            foreach iterm [[lindex $nets $i] getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                set master [[$inst getMaster] getName]
+                if {([string match SDF* $master] && $pin eq "SI") || ([string match scan_lockup_* [$inst getName]] && $pin eq "D")} {
+                    set found $inst
+                    break
+                }
+                if {[string match BUF* $master]} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        if {$found eq ""} {
+            break
+        }
+        lappend elements $found
+        set net [[scan_output $found] getNet]
+        if {[llength $elements] > 20000} {
+            error "scan: chain $chain does not end"
+        }
+    }
+    foreach net $nets {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_out\[$chain\]"} {
+                return $elements
+            }
+        }
+    }
+    error "scan: chain $chain does not reach scan_out\[$chain\]"
+}
+
+proc regroup_chains {report} {
+    set block [ord::get_db_block]
+    set handle [open $report w]
+    set moved_links 0
+    set before_groups 0
+    set after_groups 0
+    for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
+        set elements [chain_elements $chain]
+        set start 0
+        for {set i 0} {$i < [llength $elements]} {incr i} {
+            if {[string match scan_lockup_* [[lindex $elements $i] getName]]} {
+                set start [expr {$i + 1}]
+            }
+        }
+        if {$chain >= 5} {
+            set start 0
+        }
+        set core [lrange $elements [expr {$start + 1}] end-1]
+        set first [lindex $elements $start]
+        set last [lindex $elements end]
+
+        # Groups by leaf net, synchronizer pairs as one unit
+        set units {}
+        set skip {}
+        for {set i 0} {$i < [llength $core]} {incr i} {
+            set flop [lindex $core $i]
+            if {[dict exists $skip $flop]} continue
+            set unit [list $flop]
+            if {[string match $::sync_first_stage_pattern [$flop getName]] && $i + 1 < [llength $core]} {
+                set next [lindex $core [expr {$i + 1}]]
+                lappend unit $next
+                dict set skip $next 1
+            }
+            set leaf [[[$flop findITerm CLK] getNet] getName]
+            dict lappend units $leaf $unit
+        }
+        set previous ""
+        foreach flop $core {
+            set leaf [[[$flop findITerm CLK] getNet] getName]
+            if {$leaf ne $previous} {
+                incr before_groups
+            }
+            set previous $leaf
+        }
+        set order [list $first]
+        dict for {leaf members} $units {
+            foreach unit $members {
+                lappend order {*}$unit
+            }
+            incr after_groups
+        }
+        lappend order $last
+
+        # Links again, each SI on its new predecessor's output net
+        for {set i 1} {$i < [llength $order]} {incr i} {
+            set flop [lindex $order $i]
+            set si [$flop findITerm [expr {[string match scan_lockup_* [$flop getName]] ? "D" : "SI"}]]
+            set net [[scan_output [lindex $order [expr {$i - 1}]]] getNet]
+            if {[$si getNet] ne $net} {
+                set old [$si getNet]
+                $si disconnect
+                $si connect $net
+                remove_dead_driver $old
+                incr moved_links
+            }
+        }
+        set elements_after [chain_elements $chain]
+        if {[llength $elements_after] != [llength $elements]} {
+            error "scan: chain $chain lost elements while regrouping"
+        }
+        set lockups [llength [lsearch -all -glob [lmap element $elements_after {$element getName}] scan_lockup_*]]
+        puts $handle "chain $chain: [expr {[llength $elements_after] - $lockups}] flops and $lockups lockup latches from scan_in\[$chain\] to scan_out\[$chain\]"
+        foreach element $elements_after {
+            puts $handle "  [$element getName]"
+        }
+    }
+    close $handle
+    puts "scan: chains regrouped by leaf net, $moved_links links moved, $before_groups leaf changes along the chains before and $after_groups after"
+}

@@ -64,16 +64,18 @@ set buffers [tree_buffers cclk {}]
 if {$buffers == 0} {
     lappend failures "no clock tree built"
 }
-set earliest [lindex $sinks 0 0]
+set register_times [lmap sink $sinks {expr {[lindex $sink 3] eq "register" ? [lindex $sink 0] : [continue]}}]
+set earliest [tcl::mathfunc::min {*}$register_times]
+set latest_register [tcl::mathfunc::max {*}$register_times]
 set latest [lindex $sinks end 0]
-set skew [expr {$latest - $earliest}]
+set skew [expr {$latest_register - $earliest}]
 set total 0.0
 set edges {}
 foreach sink $sinks {
     set total [expr {$total + [lindex $sink 0]}]
     dict incr edges "from the cclk [lindex $sink 1] edge, [lindex $sink 2] at the pin"
 }
-set mean [expr {$total / [llength $sinks]}]
+set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
 set skew_result [expr {$skew <= $skew_target ? "PASS" : "FAIL"}]
 set insertion_result [expr {$latest <= $insertion_target ? "PASS" : "FAIL"}]
 if {$skew_result eq "FAIL"} {
@@ -93,13 +95,16 @@ line "edges       [join [lmap {key count} $edges {string cat "$count $key"}] { a
 line "tree        $buffers buffers and inverters from the cclk port"
 line "arrival     latest arrival of each sink's active edge from the cclk port, less the edge time,"
 line "            with the port driver model and the late derate (1.05 on cells and nets)"
-line "skew        latest minus earliest of these arrivals over every sink"
+line "skew        latest minus earliest of these arrivals over the register clock pins; the macros"
+line "            are clocked ahead of the registers on a tree of their own"
+line "insertion   latest of these arrivals over every sink"
 line
 line [format "%-22s %10s %10s  %s" figure "value (ps)" "target" result]
 line [format "%-22s %10.1f %10s  %s" skew $skew "<= $skew_target" $skew_result]
 line [format "%-22s %10.1f %10s  %s" "insertion (latest)" $latest "<= $insertion_target" $insertion_result]
-line [format "%-22s %10.1f" "earliest arrival" $earliest]
-line [format "%-22s %10.1f" "mean arrival" $mean]
+line [format "%-22s %10.1f" "earliest register" $earliest]
+line [format "%-22s %10.1f" "latest register" $latest_register]
+line [format "%-22s %10.1f" "mean register" $mean]
 
 foreach {title range} {"Earliest sinks" {0 4} "Latest sinks" {end-4 end}} {
     line
@@ -112,8 +117,8 @@ foreach {title range} {"Earliest sinks" {0 4} "Latest sinks" {end-4 end}} {
 }
 
 line
-line "Macro clock pins"
-line [format "%-26s %6s %10s %10s %10s" "master/pin" count min max mean]
+line "Macro clock pins, and their lead on the mean register arrival"
+line [format "%-26s %6s %10s %10s %10s %10s" "master/pin" count min max mean lead]
 set groups {}
 foreach sink $sinks {
     if {[lindex $sink 3] ne "macro"} continue
@@ -123,9 +128,9 @@ foreach sink $sinks {
 set groups [lsort -stride 2 -index 0 $groups]
 lappend groups "every macro pin" $every
 foreach {group values} $groups {
-    line [format "%-26s %6d %10.1f %10.1f %10.1f" $group [llength $values] \
-        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    set group_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    line [format "%-26s %6d %10.1f %10.1f %10.1f %10.1f" $group [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $group_mean [expr {$mean - $group_mean}]]
 }
 
 line
