@@ -19,11 +19,9 @@ set other_scan_inputs [get_pins -of_objects [all_registers -clock $other_clocks]
 set_max_delay 800 -ignore_clock_latency -from $other_clocks -to $core_scan_inputs
 set_false_path -hold -from $other_clocks -to $core_scan_inputs
 
-# scan_in enters chains 0 to 4 at a lane or AHB flop. The functional SDC
-# bounds scan_in into those clocks by 800 ps from the pin, but its input delay
-# already counts the cclk insertion delay and 40% of the cclk period, which
-# leaves under 90 ps for the input buffer and the wire. The bound here is the
-# shift window instead (a 5 ns period less the 40% taken outside), the one
-# the flow gives scan_en, since the value is ignored in this mode.
-set_max_delay 3000 -ignore_clock_latency -from [get_ports scan_in*] -to $other_scan_inputs
+# scan_in enters chains 0 to 4 at a lane or AHB flop, a crossing from cclk
+# in this mode, so it keeps the crossing bound and no hold check. The input
+# delay already counts the mean cclk arrival and 40% of the cclk period, so
+# the flow buffers these links from the pin.
+set_max_delay 800 -ignore_clock_latency -from [get_ports scan_in*] -to $other_scan_inputs
 set_false_path -hold -from [get_ports scan_in*] -to $other_scan_inputs
