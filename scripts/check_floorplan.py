@@ -282,7 +282,8 @@ def driver(net):
 
 
 def scan_source(net):
-    """The flop or scan_in port behind a net, through buffers and inverters."""
+    """The flop or scan_in port behind a net, through buffers, inverters and
+    the lockup latches, which pass D on to Q while their clock is low."""
     for _ in range(16):
         if net is None:
             return None
@@ -292,6 +293,9 @@ def scan_source(net):
         inst = source.getInst()
         if inst.getMaster().getName().startswith("SDF") and source.getMTerm().getName() == "QN":
             return inst
+        if inst.getMaster().getName().startswith("DLL") and inst.getName().startswith("scan_lockup_"):
+            net = inst.findITerm("D").getNet()
+            continue
         if not re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
             return None
         inputs = [it for it in inst.getITerms() if it.isInputSignal()]
