@@ -119,3 +119,69 @@ Cells are instances without fill, taps included where the stage has them.
      - 77,930 placed
      - 10,936 without taps, macros excluded
      - signoff-2.rst
+   * - tests-1
+     - de7cc96 (working tree)
+     - mutants, assertion runs, bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tests-1.rst
+   * - scan-1
+     - de7cc96 (working tree)
+     - global placement with the new chain order and lockups; SDC timing on route-1's database
+     - -9.7 (route-1's database, narrowed SDC), -19.8 placed
+     - -0.039
+     - +16.6 on SI (route-1's database)
+     - n/a
+     - n/a
+     - 76,343
+     - n/a
+     - scan-1.rst
+   * - views-1
+     - de7cc96 (working tree)
+     - hand-off views and their checks on route-1's database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - views-1.rst
+   * - ir-1
+     - de7cc96 (working tree)
+     - grid variants on route-1's database, flow's analyzer
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ir-1.rst
+   * - eco-1
+     - de7cc96 (working tree)
+     - detailed route of 20 nets on route-1's database, stopped after two iterations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 198 markers after the second iteration
+     - n/a
+     - n/a
+     - eco-1.rst
+   * - cts-2
+     - 7659f50 (tree scripts)
+     - clock trees and func repair on route-1's placement, three trials
+     - -4.7 (last trial)
+     - n/a
+     - +9.5, both corners
+     - n/a
+     - n/a
+     - 78,020
+     - 10,672 with taps, macros excluded
+     - cts-2.rst
