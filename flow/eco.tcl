@@ -15,15 +15,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set reports $build/reports
 
 # EXTRACTION
-# Extraction drops the router's patches, so this session writes the
-# database only after a repair has routed again.
+# Extraction drops the router's patches, so this session only decides the
+# swaps, and eco_apply.tcl makes them on the routed database.
 extract_routed
 report_stage 6_0_eco_before
 
 # MISSES
-# The hold margin covers the flow's difference from sign-off's fast-corner
-# hold on the same database, as the run records' correlation table gives.
-set hold_margin 5.0
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # Sign-off checks slew on the constant scan nets too, so their case analysis
@@ -34,111 +31,95 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set electrical [regexp -all {VIOLATED} [sta::redirect_string_end]]
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d electrical violations before" $setup $hold $electrical]
-if {$setup >= 0 && $hold >= $hold_margin && $electrical == 0} {
-    puts "eco: nothing to repair"
-    file copy -force $build/5_route.odb $build/6_eco.odb
-    return
-}
-
-# REPAIR
-# Cells that repair does not touch are locked through legalization, so that
-# only new and resized cells move.
-set kit_cells [record_kit_cells]
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
-remove_fillers
-unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
-repair_timing -setup -hold -hold_margin $hold_margin -skip_pin_swap
-check_kit_cells $kit_cells
 
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# REPAIR
+# Every change is a swap to the same cell in the faster flavour, which has
+# the same footprint and pin shapes, so the routed wires stay as they are and
+# no net is routed again. Rerouting on this database failed twice: the stored
+# guides made the router route all nets again over their wires, and with the
+# guides cleared on untouched nets it broke a neighbour it had ripped up
+# (eco-1). Hold misses, which need buffers, stay open here.
+# The swaps are made by hand: repair_timing on this database registers the
+# global router's callbacks, and the first swap then crashed in them.
+set kit_cells [record_kit_cells]
 
-# ROUTING
-# The routed database keeps the global route guides of every net, and the
-# detailed router reroutes each net that has guides over the wires it already
-# has. With the guides left on, the previous version of this stage rerouted
-# all 81,785 nets on top of their own wires (2.4 million violations in the
-# first iteration). Guides are therefore cleared on every net but those of
-# new and resized cells, whose wires are destroyed.
-set nets {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets to route again"
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $reports/6_eco_congestion.rpt
-foreach net [$block getNets] {
-    if {![dict exists $nets [$net getName]]} {
-        $net clearGuides
-    }
-}
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 20 -verbose 1
-
-# The other nets' wires stay fixed in that round, which can leave markers it
-# cannot clear. The whole block is then routed again from fresh guides.
-proc drc_markers {file} {
-    if {![file exists $file]} {
+proc swap_to_faster {inst} {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_L $master] || [dict exists $::kit_cells [$inst getName]] || [is_flop $inst]} {
         return 0
     }
-    set handle [open $file]
-    set count [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-    return $count
+    regsub {_L$} $master {_SL} faster
+    set target [[ord::get_db] findMaster $faster]
+    if {$target eq "NULL"} {
+        return 0
+    }
+    $inst swapMaster $target
+    return 1
 }
-set markers [drc_markers $reports/6_eco_drc.rpt]
-puts "eco: $markers routing violations after the incremental round"
-if {$markers} {
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+
+proc swap_setup_paths {} {
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+        foreach ref [[$path_end path] pins] {
+            set iterm [sta::sta_to_db_pin $ref]
+            if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} continue
+            incr swapped [swap_to_faster [$iterm getInst]]
         }
     }
-    global_route -congestion_report_file $reports/6_eco_congestion_full.rpt
-    detailed_route -output_drc $reports/6_eco_drc_full.rpt -droute_end_iter 64 -verbose 1
-    set markers [drc_markers $reports/6_eco_drc_full.rpt]
-    puts "eco: $markers routing violations after routing the whole block again"
-    if {$markers} {
-        error "the ECO left $markers routing violations"
-    }
+    return $swapped
+}
+for {set round 0} {$round < 3} {incr round} {
+    set swapped [swap_setup_paths]
+    puts "eco: round $round, $swapped cells on failing setup paths swapped to SLVT"
+    if {!$swapped} break
 }
 
-# FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-check_supply_pins
-write_db $build/6_eco.odb
+proc swap_slew_drivers {} {
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set_case_analysis 0 [get_ports {scan_mode scan_en}]
+    set swapped 0
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+        set sta_pin [sta::find_pin $pin]
+        if {$sta_pin eq "NULL" || $sta_pin eq ""} continue
+        set iterm [sta::sta_to_db_pin $sta_pin]
+        if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} continue
+        set driver [driver_iterm [$iterm getNet]]
+        if {$driver eq ""} continue
+        incr swapped [swap_to_faster [$driver getInst]]
+    }
+    return $swapped
+}
+for {set round 0} {$round < 3} {incr round} {
+    set swapped [swap_slew_drivers]
+    puts "eco: round $round, $swapped slew drivers swapped to SLVT"
+    if {!$swapped} break
+}
+check_kit_cells $kit_cells
+
+set handle [open $build/6_eco_swaps.txt w]
+set swaps 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $before [$inst getName]] ne $master} {
+        puts $handle "[$inst getName] $master"
+        incr swaps
+    }
+}
+close $handle
 
 # REPORTS
-extract_routed
+unset_case_analysis [get_ports {scan_mode scan_en}]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [regexp -all {VIOLATED} [sta::redirect_string_end]]
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+puts [format "eco: %d cells swapped to SLVT; setup %.1f ps, hold %.1f ps, %d electrical violations after" \
+    $swaps [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $electrical]
 report_stage 6_1_eco_after
-report_cells eco

@@ -7,6 +7,7 @@ read_db $build/6_eco.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc_strict $::env(FUNC_SDC)
+read_sdc_strict constraints/galatea_msr_func_scan.sdc
 set_propagated_clock [all_clocks]
 set_flow_rc
 

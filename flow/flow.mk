@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/load.tcl flow/floorplan.tcl flow
 PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/load.tcl flow/place.tcl flow/scan.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC)
 GRT_INPUTS       = $(STAMPS)/cts.sha flow/load.tcl flow/clock.tcl flow/grt.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC)
 ROUTE_INPUTS     = $(STAMPS)/grt.sha flow/load.tcl flow/clock.tcl flow/route.tcl $(FUNC_SDC)
-FINAL_INPUTS     = $(STAMPS)/route.sha flow/load.tcl flow/clock.tcl flow/extract.tcl flow/eco.tcl flow/final.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC)
+FINAL_INPUTS     = $(STAMPS)/route.sha flow/load.tcl flow/clock.tcl flow/extract.tcl flow/eco.tcl flow/eco_apply.tcl flow/final.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC)
 GDS_INPUTS       = $(STAMPS)/final.sha flow/config.mk
 CTS_INPUTS       = $(STAMPS)/place.sha flow/load.tcl flow/clock.tcl flow/scan.tcl flow/cts.tcl flow/cts_repair.tcl flow/shift.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC)
 
@@ -86,11 +86,12 @@ route: grt
 	$(call stage,route,$(ROUTE_INPUTS),$(FLOW_BUILD)/5_route.odb,\
 		$(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(FLOW_LOGS)/5_2_route.log flow/route.tcl)
 
-# The ECO stage repairs what routing left and writes 6_eco.odb, a copy of the
-# routed database when there is nothing to repair.
+# The ECO stage decides flavour swaps for what routing left, on extracted
+# parasitics, and makes them on the routed database as 6_eco.odb.
 final: route
 	$(call stage,final,$(FINAL_INPUTS),$(FLOW_BUILD)/6_final.odb,\
-		$(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(FLOW_LOGS)/6_1_eco.log flow/eco.tcl && \
+		$(OPENROAD_RUN) -log $(FLOW_LOGS)/6_1_eco.log flow/eco.tcl && \
+		$(OPENROAD_RUN) -log $(FLOW_LOGS)/6_1_eco_apply.log flow/eco_apply.tcl && \
 		$(OPENROAD_RUN) -log $(FLOW_LOGS)/6_2_final.log flow/final.tcl)
 
 # The stream-out reads the LEFs relative to the DEF, so the DEF goes into the

@@ -40,12 +40,32 @@ and 27 GB, about what a full route's first iteration takes. The test was
 stopped after the second iteration, so it shows the cause, not that such a
 round converges.
 
+Second attempt
+--------------
+
+The ECO stage was then written to clear the guides of every net except
+those of new and resized cells, destroy those nets' wires, and give them
+fresh guides from a full global route of the edited block. In the clean run
+of 068f3d3 it repaired 45 slew nets (74 buffers), two setup endpoints and
+11 hold endpoints (12 buffers), 96 cells in all, and sent 169 nets to the
+router with 4,158 guides. The router then stopped in its first iteration:
+
+.. code-block:: text
+
+   Error: checkConnectivity break, net hsize[2]
+   Segmentation fault
+
+``hsize[2]`` was not among the 169 nets. The router rips up neighbours to
+clear violations, and a neighbour without guides could not be routed back.
+
 Fix
 ---
 
-The ECO stage now clears the guides of every net except those of new and
-resized cells, destroys those nets' wires, and gives them fresh guides from
-a full global route of the edited block. It skips all of this when the
-routed block has no setup, hold or electrical miss. The run that did not
-converge before the fix was not repeated without it, so the 2.4 million
-figure rests on the earlier log alone.
+The ECO stage now changes no wire. It swaps cells to the same cell in the
+SLVT flavour, which has the same footprint and pin shapes: setup repair
+restricted to flavour swaps, then the drivers of nets over the slew limit.
+It decides the swaps on extracted parasitics in one session and makes them
+on the routed database in a second, since extraction drops the router's
+patches. Hold misses, which need buffers, stay open. The run that did not
+converge was not repeated, so the 2.4 million figure rests on the earlier
+log alone.
