@@ -151,33 +151,42 @@ must account for the block's insertion when it launches or captures them.
 Supply and power grid
 ---------------------
 
-``VDD`` and ``VSS`` are pins on M9, twelve vertical straps each, 1.6 um
-wide, at a pitch of 21.6 um (VSS from x = 3.36 um, VDD from x = 5.36 um),
-running from 2.15 to 129.61 um. Below them the block's grid has M8 straps,
-M7, M6 and M5 straps, and M1 and M2 rails. The chip's grid must join the
-block on M9 at these straps, since M9 is blocked everywhere else over the
-block.
+``VDD`` and ``VSS`` are pins on M9, 24 vertical straps each, 1.6 um wide,
+at a pitch of 10.8 um (VSS from x = 3.36 um, VDD from x = 5.36 um), running
+from 2.15 to 129.61 um. Below them the block's grid has M8 straps at the
+same pitch, M7 straps at 10.8 um, M6 and M5 straps at 5.4 um, M5 straps at
+1.08 um over every macro with a via on each of the macro's M4 supply bars,
+and M1 and M2 rails. The chip's grid must join the block on M9 at these
+straps, since M9 is blocked everywhere else over the block. The
+specification's power-grid section derives the pitches from the macros'
+current.
 
-The block's static IR-drop limit is 2.5% per rail, analysed with the block's
-own grid fed over the full length of every M9 strap. The chip's grid must
-hold the straps to that assumption and keep its own share of the chip
-budget. The analysis takes these macro powers:
+The block's static IR-drop limit is 2.5% per rail, analysed with the
+block's own grid fed over the full length of every M9 strap. The chip's
+grid must hold the straps to that assumption and keep its own share of the
+chip budget. Sign-off adds the locked figures below to each macro's own
+Liberty power, and the analysis takes the sum (figures of run signoff-3,
+whose drop was 2.09% on VDD and 1.91% on VSS):
 
 .. list-table::
    :header-rows: 1
 
    * - macro
      - count
-     - power (mW each)
+     - locked figure (mW each)
+     - analysed (mW each)
    * - ``fakeregfile_128x64`` (delay rings)
      - 16
      - 3.0
+     - 9.19
    * - ``fakeram7_128x64`` (packet stores)
      - 4
      - 2.0
+     - 5.15
    * - ``fakeregfile_32x46`` (lane FIFOs)
      - 4
      - 1.5
+     - 6.03
 
 Scan
 ----
@@ -211,27 +220,24 @@ that only instantiates the block, against the block's own timing under the
 same boundary, for the lane, timestamp, east and AHB ports. It found these
 limits:
 
-- The model carries no on-chip-variation derate, since the tool sets the
-  derates aside while it writes the model. The block's own timing, with its
-  5% derate, is up to 48 ps (slow) and 29 ps (fast) worse at the core and
-  AHB ports, and up to 10 ps worse at the lanes. The chip must keep this
-  margin on those ports, or time them flat.
-- Without derates, the lane ports agree with the block within 2 ps, and the
-  timestamp, east and AHB ports within 21 ps (slow) and 14 ps (fast). These
-  ports miss the check's tolerance of 5 ps. The largest differences are at
-  hold, where the model reads better than the block (AHB 21 ps slow, 14 ps
-  fast). Each output has one clock-to-output arc, which serves hold as well
-  as setup.
+- Against the block's own timing with its 5% derate, the model reads up to
+  42 ps (slow) and 25 ps (fast) better at the core and AHB ports, and up to
+  10 ps better at the lanes. The chip must keep this margin on those ports,
+  or time them flat.
+- Without derates, the lane and timestamp ports agree with the block within
+  4 ps. The east and AHB ports differ by up to 13 ps (slow) and 9 ps (fast),
+  mostly at hold, where the model reads better than the block, and miss the
+  check's tolerance of 5 ps. Each output has one clock-to-output arc, which
+  serves hold as well as setup.
 - The models are written without the ports' driving cell, since the tool
   would add its delay to every arc and the chip's own driver would count it
   again. Each input's slew is then ideal in the model.
 
-These figures are from run views-1, on the database of the last full flow
-pass before release, and ``make check-views`` gives them again for the
-released database. The check found no worst interface path through a memory
-macro, so no model figure rests on the macros' typical-only timing views.
-Timing inside the block that involves the macros (with their 10% derate) is
-an estimate at every corner.
+These figures are from ``make check-views`` on the database of run
+signoff-3, the released block. The check found no worst interface path
+through a memory macro, so no model figure rests on the macros'
+typical-only timing views. Timing inside the block that involves the
+macros (with their 10% derate) is an estimate at every corner.
 
 Rebuilding the views
 --------------------

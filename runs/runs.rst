@@ -185,3 +185,14 @@ Cells are instances without fill, taps included where the stage has them.
      - 78,020
      - 10,672 with taps, macros excluded
      - cts-2.rst
+   * - signoff-3
+     - 068f3d3 to route, 926561b from the ECO, 0cb3ec1 for the recorded sign-off
+     - clean-checkout ``make signoff`` to GDS, full sign-off, own checks, views
+     - +0.5 (func SS, sign-off)
+     - 0.0
+     - -2.3 (shift SS), -1.4 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 73,632 placed (79,701 with taps)
+     - 10,580 without taps, macros excluded
+     - signoff-3.rst
