@@ -83,7 +83,16 @@ Sign-off
      drop/VDD: 2.0873 % (at most 2.5), 14.6 mV at clkbuf_root (133.434, 129.33)
      drop/VSS: 1.9146 % (at most 2.5), 13.4 mV at g_lane[2].u_fifo.u_ram.u_macro (20.158, 76.896)
 
-RERUN_VERDICT
+With the pending list brought to the run (0cb3ec1), ``signoff run
+signoff/galatea_msr.toml --record`` on the same database:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 140 pins over; worst _066876_/A 0.392 ns (at most 0.32)
+           fail slew/shift/SS: 140 pins over; worst _066876_/A 0.392 ns (at most 0.32)
+   OPEN  slack        42 of 45 items passed
+   SIGNOFF OPEN galatea_msr (not signed off): 25 passed; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Before and after
 ----------------
@@ -157,13 +166,39 @@ extracted estimates, would have covered them; neither was run.
 Own checks
 ----------
 
-OWN_CHECKS
+``make signoff`` ran every own check after its first sign-off, on
+``6_final.odb``, ``6_final.v`` and the flow's ``6_final.spef``:
+
+.. code-block:: text
+
+   check-reset-x: PASS (no X or Z on pix_valid, pix_data[240], evt_valid, hreadyout, hresp, and scan_out before stitching ...)
+   check-scan-flush: PASS (8 chains, 12839 flops, 5 lockup latches, every pattern out at its latency and polarity)
+   check-scan-enable: PASS (12839 SE pins on scan_en through buffers only, self-test caught all three bad copies)
+   clock report: PASS      skew 57.9 ps (<= 80), insertion 331.0 ps (<= 350), mean register 286.5 ps
+   lane report: PASS       slow: insertion 110.9 to 113.5 ps, spread 11.2 to 35.7 ps; fast: 69.0 to 70.8 ps, 5.7 to 18.8 ps
+   utilization report: PASS  51.8% (51.0 to 55.0%), SLVT 1.7% of cells
+
+The macro clock pins lead the mean register arrival by 70.5 ps (ring read
+clocks), 71.0 ps (ring write clocks), 88.5 ps (lane FIFO read clocks) and
+117.2 ps (packet stores), 77.2 ps over all 40. The delay chain sets the
+mean over all pins, and the store group's buffer is the shortest, so the
+stores lead by more than the 70 ps aimed at; their write paths still meet
+setup.
+
+``make views`` and ``make check-views`` ran on the same database: LEF,
+GDS and both resolved SDCs pass; the timing models miss the 5 ps tolerance
+on east hold and the AHB ports (up to 13.0 ps slow, 8.7 ps fast), as in
+views-1.
 
 Not run or open
 ---------------
 
 - The ECO adds no buffer on the routed database, so the four hold misses
   (2.3 ps at most) and the 140 slew pins stay open.
-- The release run (``--release``) is recorded in the README's status.
+- The release run, ``signoff run signoff/galatea_msr.toml --release`` on the
+  same database and pending list, failed as expected while rows are open:
+  ``SIGNOFF FAIL galatea_msr (not signed off): 26 passed; failed: slack,
+  electrical``. Its 26 passes count ``record``, which the recorded run left
+  not applicable.
 - The sign-off ran without ``../shared``, so the lock check was not
   applicable in this checkout; the locked files are the committed ones.

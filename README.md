@@ -21,10 +21,12 @@ report in `doc/lane_report.rst`.
 The design is not signed off. Release 1.0 is the routed block of the
 clean-checkout run signoff-3 (commits 068f3d3 to 926561b for the build,
 0cb3ec1 for the recorded sign-off), with its misses listed below. The
-recorded sign-off gives RERUN_VERDICT_SHORT: every check passes but slack
+recorded sign-off gives SIGNOFF OPEN (25 checks pass): every check passes but slack
 (hold, by at most 2.3 ps on four endpoints) and electrical (140 pins over
 the slew limit at the slow corner), both on their rows in
-`signoff/pending`. The release bars, which allow nothing open, RELEASE_SHORT.
+`signoff/pending`. The release run (`signoff run --release` on the same database, which
+allows nothing open) gives SIGNOFF FAIL on the same two checks, so release
+1.0 ships with these misses.
 Figures below name the run that made them; `runs/runs.rst` lists every run.
 
 | target | specification | measured | run | state |
