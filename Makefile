@@ -1,5 +1,7 @@
 SIGNOFF_CONFIG := signoff/galatea_msr.toml
 SIGNOFF_JOBS   ?= 8
+SIGNOFF_OUT    ?= build/signoff
+CASES_BUILD    ?= build/cases
 PYTHON         ?= python3
 RTL_SOURCES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -21,29 +23,31 @@ cases:
 
 # The committed cases must be what the generator writes from the model
 check-cases:
-	rm -rf build/cases
-	$(PYTHON) tests/gen_cases.py --out build/cases
-	diff -r tests/cases build/cases
+	rm -rf $(CASES_BUILD)
+	$(PYTHON) tests/gen_cases.py --out $(CASES_BUILD)
+	diff -r tests/cases $(CASES_BUILD)
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(SIGNOFF_JOBS)
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j $(SIGNOFF_JOBS)
 
 coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage -j $(SIGNOFF_JOBS)
 
 # LAYOUT CHECKS BEFORE ROUTING
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
+# Both judge the global placement, or the legalized one with CHECK_STAGE=place
+early: $(CHECK_STAGE)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_$(CHECK_STAGE).odb --out $(SIGNOFF_OUT)/early_$(CHECK_STAGE) -j $(SIGNOFF_JOBS)
 
-check-flow: place check-floorplan
+check-flow: $(CHECK_STAGE) check-floorplan
 
 # CI
 # Two groups run side by side: the cases, bench, mutants, coverage and
-# assertion runs, and the flow through global placement with the early
-# sign-off. Sign-off jobs are cut to six so that the two fit the cores.
+# assertion runs, and the flow through global placement with the floorplan
+# check and the early sign-off on that database. Sign-off jobs are cut to six
+# so that the two fit the cores.
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target SIGNOFF_JOBS=6 ci-rtl ci-flow
 

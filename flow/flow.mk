@@ -33,10 +33,11 @@ OPENROAD_RUN = $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
 SYNTH_INPUTS     = flow/config.mk $(RTL_FILES)
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/load.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FUNC_SDC)
 PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/load.tcl flow/place.tcl flow/scan.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC)
-GRT_INPUTS       = $(STAMPS)/cts.sha flow/load.tcl flow/clock.tcl flow/grt.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC)
+GRT_INPUTS       = $(STAMPS)/cts.sha flow/load.tcl flow/clock.tcl flow/grt.tcl flow/grt_rc.tcl flow/grt_hold.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC)
 ROUTE_INPUTS     = $(STAMPS)/grt.sha flow/load.tcl flow/clock.tcl flow/route.tcl $(FUNC_SDC)
 FINAL_INPUTS     = $(STAMPS)/route.sha flow/load.tcl flow/clock.tcl flow/extract.tcl flow/eco.tcl flow/eco_apply.tcl flow/final.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC)
 GDS_INPUTS       = $(STAMPS)/final.sha flow/config.mk
+GPL_INPUTS       = $(STAMPS)/floorplan.sha flow/load.tcl flow/gpl.tcl flow/scan.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC)
 CTS_INPUTS       = $(STAMPS)/place.sha flow/load.tcl flow/clock.tcl flow/scan.tcl flow/cts.tcl flow/cts_repair.tcl flow/shift.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC)
 
 # STAGES
@@ -55,7 +56,7 @@ define stage
 	@test -f $(STAMPS)/$(1).sha
 endef
 
-.PHONY: synth floorplan place cts grt route final gds check-floorplan flow-clean
+.PHONY: synth floorplan gpl place cts grt route final gds check-floorplan flow-clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(FLOW_BUILD)/1_synth.v,\
@@ -68,6 +69,12 @@ floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_BUILD)/2_floorplan.odb,\
 		$(OPENROAD_RUN) -log $(FLOW_LOGS)/2_floorplan.log flow/floorplan.tcl)
 
+# Global placement and scan stitching alone, for CI. The placement stage
+# repeats both from the floorplan, so it does not depend on this one.
+gpl: floorplan
+	$(call stage,gpl,$(GPL_INPUTS),$(FLOW_BUILD)/3_gpl.odb,\
+		$(OPENROAD_RUN) -log $(FLOW_LOGS)/3_gpl.log flow/gpl.tcl)
+
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(FLOW_BUILD)/3_place.odb,\
 		$(OPENROAD_RUN) -log $(FLOW_LOGS)/3_place.log flow/place.tcl)
@@ -78,9 +85,17 @@ cts: place
 		$(OPENROAD_RUN) -log $(FLOW_LOGS)/4_1_cts.log flow/cts_repair.tcl && \
 		$(OPENROAD_RUN) -log $(FLOW_LOGS)/4_2_shift.log flow/shift.tcl)
 
+# Hold is repaired one corner and mode a session, the fast corner first, so
+# that the slow sessions see what the fast ones added.
+HOLD_PASSES = func:fast shift:fast func:slow shift:slow
+
 grt: cts
 	$(call stage,grt,$(GRT_INPUTS),$(FLOW_BUILD)/5_1_grt.odb,\
-		$(OPENROAD_RUN) -log $(FLOW_LOGS)/5_1_grt.log flow/grt.tcl)
+		$(OPENROAD_RUN) -log $(FLOW_LOGS)/5_1_grt.log flow/grt.tcl && \
+		for pass in $(HOLD_PASSES); do \
+			HOLD_MODE=$${pass%%:*} HOLD_CORNER=$${pass##*:} $(OPENROAD_RUN) \
+				-log $(FLOW_LOGS)/5_1_hold_$${pass%%:*}_$${pass##*:}.log flow/grt_hold.tcl || exit 1; \
+		done)
 
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),$(FLOW_BUILD)/5_route.odb,\
@@ -103,9 +118,14 @@ gds: final
 		$(ORFS_MAKE) do-gds > $(FLOW_LOGS)/6_3_gds.log 2>&1 && \
 		cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/6_final.gds)
 
-check-floorplan: place
+# FLOW CHECKS
+# CI checks the global placement. CHECK_STAGE=place checks the legalized
+# placement of the full flow instead.
+CHECK_STAGE ?= gpl
+
+check-floorplan: $(CHECK_STAGE)
 	$(STAGE_ENV) $(OPENROAD) -exit -no_init -python scripts/check_floorplan.py \
-		--odb $(FLOW_BUILD)/3_place.odb --stage place --settings $(FLOW_BUILD)/floorplan.json
+		--odb $(FLOW_BUILD)/3_$(CHECK_STAGE).odb --stage $(CHECK_STAGE) --settings $(FLOW_BUILD)/floorplan.json
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

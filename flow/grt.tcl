@@ -9,6 +9,7 @@ read_sdc_strict $::env(FUNC_SDC)
 constrain_scan_links
 set_propagated_clock [all_clocks]
 set_flow_rc
+source flow/grt_rc.tcl
 set_flow_dont_use
 set kit_cells [record_kit_cells]
 
@@ -23,14 +24,15 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # REPAIR
-# Estimates from the global routes replace the placement ones. Hold keeps
-# 10 ps in hand. The first pass kept 5 ps here and still missed sign-off's
-# fast-corner hold by 1.7 ps after routing.
+# Estimates from the global routes, on the layer RC fitted to the extracted
+# routes, replace the placement ones. Slew and capacitance keep the margins
+# that the specification derives from what the fit leaves. Hold is repaired
+# after this session, one corner and mode at a time.
 estimate_parasitics -global_routing
 report_stage 5_0_grt_before
 # scan_mode with its case analysis lifted, as in placement
 unset_case_analysis [get_ports scan_mode]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_mode]
 global_route -start_incremental
 detailed_placement
@@ -38,7 +40,6 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
 check_kit_cells $kit_cells
 global_route -start_incremental
 detailed_placement

@@ -161,23 +161,28 @@ def check_macros(block, dbu, report):
     report.item("macros: packet stores", not problems, "; ".join(problems) or "4 stores in facing pairs on the north edge")
 
 
-def check_halos(block, dbu, settings, report):
+def check_halos(block, dbu, stage, settings, report):
     halo = settings["halo_um"]
     if halo < MIN_HALO_UM:
         report.item("halos", False, f"the flow's halo is {halo} um, under {MIN_HALO_UM} um")
         return
     clearance = int(round(halo * dbu))
     macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
-    intruders = []
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock() or not inst.isPlaced():
-            continue
-        box = inst.getBBox()
-        for macro in macros:
-            if (box.xMin() < macro.xMax() + clearance and macro.xMin() - clearance < box.xMax()
-                    and box.yMin() < macro.yMax() + clearance and macro.yMin() - clearance < box.yMax()):
-                intruders.append(inst.getName())
-                break
+
+    def near_macro(box):
+        return any(box.xMin() < macro.xMax() + clearance and macro.xMin() - clearance < box.xMax()
+                   and box.yMin() < macro.yMax() + clearance and macro.yMin() - clearance < box.yMax()
+                   for macro in macros)
+
+    # Global placement leaves cells off the rows, so the halo is held on the
+    # rows that legalization will use
+    if stage == "gpl":
+        rows = [row.getName() for row in block.getRows() if near_macro(row.getBBox())]
+        report.item("halos", not rows,
+                    f"{len(rows)} rows within {halo} um of a macro" + (f", e.g. {rows[:3]}" if rows else ""))
+        return
+    intruders = [inst.getName() for inst in block.getInsts()
+                 if not inst.getMaster().isBlock() and inst.isPlaced() and near_macro(inst.getBBox())]
     report.item("halos", not intruders,
                 f"{len(intruders)} cells within {halo} um of a macro" + (f", e.g. {intruders[:3]}" if intruders else ""))
 
@@ -436,7 +441,7 @@ def check_slvt(block, report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
-    parser.add_argument("--stage", choices=["place", "final"], required=True)
+    parser.add_argument("--stage", choices=["gpl", "place", "final"], required=True)
     parser.add_argument("--settings", required=True)
     args = parser.parse_args()
     try:
@@ -451,7 +456,7 @@ def main():
         check_outline(block, dbu, report)
         check_utilization(block, dbu, args.stage, settings, report)
         check_macros(block, dbu, report)
-        check_halos(block, dbu, settings, report)
+        check_halos(block, dbu, args.stage, settings, report)
         check_pins(block, dbu, report)
         check_fences(block, dbu, settings, report)
         check_chains(block, args.stage, settings, report)

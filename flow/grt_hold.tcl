@@ -1,0 +1,46 @@
+source flow/load.tcl
+source flow/clock.tcl
+set corner $::env(HOLD_CORNER)
+set mode $::env(HOLD_MODE)
+read_libraries [list $corner]
+
+read_db $build/5_1_grt.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+    read_sdc_strict $::env(FUNC_SDC)
+    constrain_scan_links
+} else {
+    read_sdc_strict constraints/galatea_msr_shift.sdc
+}
+set_propagated_clock [all_clocks]
+set_flow_rc
+source flow/grt_rc.tcl
+set_flow_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+set kit_cells [record_kit_cells]
+set reports $build/reports
+
+# HOLD REPAIR
+# One corner and one mode a session, as sign-off times them. With both
+# corners loaded, the stage read 9.9 ps of hold where the slow corner alone
+# reads 6.7 ps at an SE pin, so each pair gets a pass of its own.
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_stage 5_1_hold_${mode}_${corner}_before
+# The margin covers what extraction takes from a global-route estimate on
+# the fitted RC, as the specification derives it for each corner.
+set hold_margin [dict get {fast 10 slow 10} $corner]
+repair_timing -hold -hold_margin $hold_margin
+check_kit_cells $kit_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_hold_${mode}_${corner}.rpt
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage 5_1_hold_${mode}_${corner}
+report_cells hold_${mode}_${corner}
+write_db $build/5_1_grt.odb
