@@ -196,3 +196,14 @@ Cells are instances without fill, taps included where the stage has them.
      - 73,632 placed (79,701 with taps)
      - 10,580 without taps, macros excluded
      - signoff-3.rst
+   * - tests-2
+     - a41c48e (working tree)
+     - mutant proofs, merges run, assertion runs, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tests-2.rst

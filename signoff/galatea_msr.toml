@@ -102,3 +102,11 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizers, and rst_n is then timed as an input against cclk"
+
+# The merges run holds cclk at 3.2 ns for a few lane words, outside the
+# interface's clock, to build the lane FIFO backlog at a packet boundary that
+# reaches the unpacker's merge without a grant. The bench takes twelve runs.
+[[extra_bench]]
+top = "galatea_msr_tb"
+files = ["tb/galatea_msr_tb.sv"]
+plusargs = ["+test=merges"]

@@ -1419,6 +1419,86 @@ def run_fill():
     return run.finish()
 
 
+MERGE_SLOW_CCLK_PS = 3200
+
+
+def run_merges():
+    """A blanking word of stream 0 and a short line start behind it reach the unpacker's head in a
+    cycle without a grant, after a backlog at the transport packet boundary."""
+    run = Run("merges", 31, skews=(0, 2, 1, 3))
+    run.start()
+    config = full_table([(format_code(10), False), (format_code(10), False), (0, False), (0, False)],
+                        starts=(3, 1, 0, 0), counts=(60, 2, 0, 0), delay=40)
+    run.at(run.time(0, 30))
+    run.write_shadow(config)
+    run.commit(2)
+    run.encode(2)
+    rng = random.Random(910)
+    ble = control(0x3C)
+
+    def line_chunks():
+        symbols = pack_pixels([tuple(rng.getrandbits(10) for _ in range(3)) for _ in range(16)], 10, rng)[0]
+        return [[ble] + symbols[:7], symbols[7:15], symbols[15:23], symbols[23:30] + [control(0x1C, 0)]]
+
+    def blank():
+        return [rng.getrandbits(16) for _ in range(8)]
+
+    # Stream 1 starts a line in every third packet. Before each of those the
+    # core clock is slowed for a few lane words, so that the lane FIFOs hold a
+    # backlog when slot 62 is read and the words of the boundary are read on
+    # consecutive cycles. The end and length of the slow part are swept,
+    # because which of them reaches the unpacker case depends on the lane and
+    # clock phases.
+    sweep = [(end, length) for end in range(63, 68) for length in range(5, 11)]
+    packets = 3 * (len(sweep) + 3)
+    for index, (end, length) in enumerate(sweep):
+        packet = 2 + 3 * (index + 2)
+        run.at(run.time(packet - 1, end - length))
+        run.step("cclk", MERGE_SLOW_CCLK_PS)
+        run.at(run.time(packet - 1, end))
+        run.step("cclk", run.cclk_ps)
+
+    # stream 0: a line of 16 pixels in four slots and a blanking slot, with
+    # lines starting in slots 7 and 47 to 62; the line of slot 62 ends in slot
+    # 5 of the next packet, and slot 6 is blanking
+    writer, other = run.writers[0], run.writers[1]
+    chunks = None
+    for packet in range(packets):
+        for slot in range(3, 63):
+            phase = (slot - 3) % 5
+            if phase == 4 and (slot == 7 or slot >= 47):
+                chunks = line_chunks()
+                writer.raw(chunks[0])
+            elif phase == 4:
+                chunks = None
+                writer.raw(blank())
+            elif phase == 3 or chunks is None:
+                writer.raw(blank())
+            else:
+                writer.raw(chunks[phase + 1])
+
+        # stream 1: a line over two packets, then a packet of blanking
+        if packet % 3 == 0:
+            line = line_chunks()
+            other.raw(line[0])
+            other.raw(line[1])
+        elif packet % 3 == 1:
+            other.raw(line[2])
+            other.raw(line[3])
+        else:
+            other.raw(blank())
+            other.raw(blank())
+        run.encode(1)
+
+    for chunk in chunks[1:]:
+        writer.raw(chunk)
+    for _ in range(3):
+        writer.raw(blank())
+        other.raw(blank())
+    run.encode(2)
+    return run.finish()
+
+
 RUNS = {
     "workload": run_workload,
     "sustain": run_sustain,
@@ -1432,6 +1512,7 @@ RUNS = {
     "lanes": run_lanes,
     "fill": run_fill,
     "slowcore": run_slowcore,
+    "merges": run_merges,
 }
 
 

@@ -57,3 +57,34 @@ assertions-fail: $(ASSERT_DIR)/bench
 	else \
 		echo "FAIL  queue-wait limit of one cycle was not caught, see $$log"; exit 1; \
 	fi
+
+# MUTANT PROOFS
+# A surviving mutant that is argued to change no output is rebuilt from the
+# RTL by a sed edit that makes the same netlist change as the sign-off's
+# mutant (mutants.csv of a mutants run gives the change). The edited unit is
+# compared with the original in a miter from an all-zero start with every
+# input free, and ABC's dprove decides it within FORMAL_SECONDS. Arguments
+# of run_mutant.sh: name, expected result, lines the edit must change, top,
+# edit, files with the edited one last. The b_valid run is the bad input and
+# must give a counterexample. Mutant 99 is kept as a run that must differ,
+# because its edit inverts a bit of the count in every cycle.
+FORMAL_DIR     := $(TESTS_BUILD)/formal
+FORMAL_SECONDS ?= 1800
+DECODER_FILES  := rtl/msr_pkg.sv rtl/msr_rs_decoder.sv rtl/msr_packet_buffer.sv rtl/msr_packet_decoder.sv
+UNPACKER_FILES := rtl/msr_pkg.sv tb/kit_cells.sv rtl/msr_clock_gate.sv rtl/msr_unpacker.sv
+MUTANT_90_EDIT := s/b_start  <= 1'b0;/b_start  <= 1'b1;/
+B_VALID_EDIT   := s/b_valid  <= 1'b0;/b_valid  <= 1'b1;/
+MUTANT_99_EDIT := s/now             <= '0;/now             <= 3'b010;/; \
+                  s/now             <= now + 3'd1;/now             <= (now + 3'd1) ^ 3'b010;/
+
+.PHONY: formal
+
+formal:
+	@status=0; export FORMAL_DIR=$(FORMAL_DIR) FORMAL_SECONDS=$(FORMAL_SECONDS); \
+	tests/formal/run_mutant.sh mutant_90 equivalent 1 msr_packet_decoder \
+		"$(MUTANT_90_EDIT)" $(DECODER_FILES) || status=1; \
+	tests/formal/run_mutant.sh b_valid_reset different 1 msr_packet_decoder \
+		"$(B_VALID_EDIT)" $(DECODER_FILES) || status=1; \
+	FORMAL_GATED=1 tests/formal/run_mutant.sh mutant_99 different 2 msr_unpacker \
+		"$(MUTANT_99_EDIT)" $(UNPACKER_FILES) || status=1; \
+	exit $$status
