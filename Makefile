@@ -51,7 +51,7 @@ check-flow: $(CHECK_STAGE) check-floorplan
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target SIGNOFF_JOBS=6 ci-rtl ci-flow
 
-ci-rtl: check-cases bench mutants coverage assertions
+ci-rtl: check-cases bench mutants coverage assertions formal
 
 ci-flow: check-flow early
 

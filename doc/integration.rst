@@ -32,8 +32,10 @@ at its own corner.
    * - ``galatea_msr_func.sdc``, ``galatea_msr_shift.sdc``
      - constraints of each mode, written out after reading, with the port
        budgets resolved to reference registers
-   * - ``galatea_msr_slow.lib``, ``galatea_msr_fast.lib``
-     - timing models in ``func`` at the slow (SS) and fast (FF) corners
+   * - ``galatea_msr_slow_max.lib``, ``galatea_msr_slow_min.lib``,
+       ``galatea_msr_fast_max.lib``, ``galatea_msr_fast_min.lib``
+     - timing models in ``func`` at the slow (SS) and fast (FF) corners,
+       late arcs (read with ``-max``) and early arcs (read with ``-min``)
 
 The kit's extraction rules hold one corner, so one SPEF serves both timing
 corners. The resolved SDCs read in OpenROAD or OpenSTA without anything from
@@ -208,36 +210,133 @@ The test sequence is:
 3. Set ``scan_en`` to 0 for the capture cycles, also at 200 MHz. Capture is
    timed in the shift mode, where ``scan_en`` stays a timed input.
 
-Timing model limits
--------------------
+Timing models
+-------------
 
-The models are written by OpenROAD's ``write_timing_model`` from the routed
-block with its SPEF, in ``func`` only: shift timing needs the netlist with
-the SPEF and the shift SDC. They hold a scalar setup and hold value for each
-input and clock edge, and a load-dependent clock-to-output table for each
-output. The own model check (``make check-views``) times each model in a top
-that only instantiates the block, against the block's own timing under the
-same boundary, for the lane, timestamp, east and AHB ports. It found these
-limits:
+Each corner has a pair of Liberty files for the one cell ``galatea_msr``,
+in ``func``. Both files hold the same ports, pin capacitances, setup and
+hold constraints and clock tree paths. They differ only in the
+clock-to-output arcs: ``_max`` holds each output's latest arrival after its
+clock edge and ``_min`` the earliest. The chip reads them with
+``read_liberty``'s own ``-max`` and ``-min`` options, which OpenSTA and
+OpenROAD both take, and excludes the model from its cell delay derate:
 
-- Against the block's own timing with its 5% derate, the model reads up to
-  42 ps (slow) and 25 ps (fast) better at the core and AHB ports, and up to
-  10 ps better at the lanes. The chip must keep this margin on those ports,
-  or time them flat.
-- Without derates, the lane and timestamp ports agree with the block within
-  4 ps. The east and AHB ports differ by up to 13 ps (slow) and 9 ps (fast),
-  mostly at hold, where the model reads better than the block, and miss the
-  check's tolerance of 5 ps. Each output has one clock-to-output arc, which
-  serves hold as well as setup.
-- The models are written without the ports' driving cell, since the tool
-  would add its delay to every arc and the chip's own driver would count it
-  again. Each input's slew is then ideal in the model.
+.. code-block:: tcl
 
-These figures are from ``make check-views`` on the database of run
-signoff-3, the released block. The check found no worst interface path
-through a memory macro, so no model figure rests on the macros'
-typical-only timing views. Timing inside the block that involves the
-macros (with their 10% derate) is an estimate at every corner.
+   read_liberty -corner slow -max galatea_msr_slow_max.lib
+   read_liberty -corner slow -min galatea_msr_slow_min.lib
+   read_liberty -corner fast -max galatea_msr_fast_max.lib
+   read_liberty -corner fast -min galatea_msr_fast_min.lib
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells */galatea_msr]
+   set_timing_derate -cell_delay -late 1.0 [get_lib_cells */galatea_msr]
+
+A file read without ``-max`` or ``-min`` serves both sides. The ``_max``
+file read alone therefore times hold at the receivers of the outputs with
+the late arcs, which is optimistic. One file cannot carry both arcs, since
+OpenSTA keeps only the first timing group of a type between two pins. Left
+in the chip's derate, the model is derated twice, which is pessimistic.
+
+The arcs are measured on the routed block with its extracted parasitics and
+the derates of the ``func`` SDC (5%, and 10% on the memory macros), as
+sign-off applies them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - taken from
+     - serves
+     - optimistic when the model's value is
+   * - setup constraint
+     - late data less early clock, plus the register's setup time
+     - setup at the block's registers
+     - smaller than the block's
+   * - hold constraint
+     - late clock less early data, plus the register's hold time
+     - hold at the block's registers
+     - smaller than the block's
+   * - clock-to-output, ``_max``
+     - latest arrival at the output
+     - setup at the receiver
+     - smaller (earlier) than the block's
+   * - clock-to-output, ``_min``
+     - earliest arrival at the output
+     - hold at the receiver
+     - larger (later) than the block's
+
+Each constraint is the worst over the registers that the input reaches, for
+each clock edge and each input edge. The inputs are driven by the budget's
+``BUFx2_ASAP7_75t_L``, and the delay that this driver gives into the pin's
+capacitance, as the chip's timing computes it, is taken out of every arc,
+since the chip adds its own driver's delay. Each input pin's capacitance,
+the block's wire included, is given as a range, so that early paths take
+the smaller value. Each clock-to-output table holds the arrival measured at
+the budget's 4 fF and follows the load dependence of the output's driver
+elsewhere, derated. Its index includes the output pin's own capacitance
+(the block's wire), which OpenSTA adds to the chip's load.
+``write_timing_model`` writes the ports, capacitances, table axes and clock
+tree paths, and its arcs are replaced. The clock tree paths stay as it
+writes them, without derates.
+
+The own model check (``make check-models``, part of ``make check-views``)
+times each corner's pair in a top that only instantiates the block, with the
+block's derates on everything but the model, against the block's own derated
+timing under the same boundary, for the lane, timestamp, east and AHB ports.
+A model may read worse than the block by up to 5 ps, and never better by
+more than 0.01 ps, the rounding of the Liberty values. ``make
+check-model-cases`` feeds it four bad inputs, each of which must fail: the
+slow pair against the fast block, the ``_max`` file read for both sides,
+and the east outputs' early arcs moved 3 ps later and 10 ps earlier.
+
+On the clean build's routed database with its own extraction (run
+views-2), both pairs passed: every port of the four interfaces agreed with
+the block within 0.001 ps at both corners, and each of the four bad inputs
+failed. The models that ``write_timing_model`` writes alone read up to
+13.1 ps better than the underated block at hold (AHB, slow corner) on the
+same database, and up to 39 ps better than the derated block when read as
+above.
+
+The model equals the block at the budget's boundary only. Three inputs
+carry long wires behind their pins inside the block (``hresetn`` 21 fF,
+``hwrite`` 17 fF, ``hclk`` 15 fF), which a Liberty pin can only show as a
+lumped capacitance, and the arcs are taken at the slew of the budget's
+driver. With other drivers or loads at the slow corner, the model read
+better than the block by up to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - boundary
+     - lane
+     - timestamp
+     - east
+     - AHB
+   * - ``BUFx6f_ASAP7_75t_L`` driver, 4 fF
+     - 0.6 ps
+     - 1.0 ps
+     - 1.9 ps
+     - 2.9 ps
+   * - ``INVx1_ASAP7_75t_L`` driver, 4 fF
+     - 1.5 ps
+     - 3.0 ps
+     - 2.7 ps
+     - 9.3 ps
+   * - ``BUFx2_ASAP7_75t_L`` driver, 12 fF
+     - 0.0 ps
+     - 0.0 ps
+     - 0.5 ps
+     - 2.0 ps
+
+The chip must therefore drive these ports as the budgets say, or keep this
+margin on them, or time them flat.
+
+The arcs of ``rst_n``, and those of the scan inputs towards the lane and
+AHB clocks, come from the crossing bounds of the ``func`` SDC, taken in the
+same way as the others. They stand for the bound only as far as a Liberty
+constraint can, the chip still times ``rst_n`` as an asynchronous input, and
+the model check does not judge them. Timing inside the block that involves the macros (with their 10% derate)
+is an estimate at every corner. Shift timing needs the netlist with the
+SPEF and the shift SDC, since no shift model is written.
 
 Rebuilding the views
 --------------------
@@ -249,6 +348,7 @@ the flow's ASAP7 platform installed:
 
    make views          # flow to GDS, then the hand-off views
    make check-views    # own checks of every view
+   make check-model-cases
    make lane-report-doc
 
 ``make views`` runs the whole flow first where its stages are out of date.

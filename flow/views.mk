@@ -9,21 +9,33 @@ LANE_RUN      ?= $(notdir $(FLOW_BUILD))
 
 VIEW_ENV = $(STAGE_ENV) VIEW_DIR=$(VIEW_DIR) FUNC_SCAN_SDC=$(FUNC_SCAN_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
-.PHONY: views check-views lane-reports lane-report-doc
+.PHONY: views timing-models check-views check-models check-model-cases lane-reports lane-report-doc
 
 # HAND-OFF VIEWS
 # One session a view: the timing model of each corner, then the resolved SDC
 # of each mode. The kit's extraction rules hold one corner, so one SPEF
 # serves both timing corners.
-views: gds
+views: gds timing-models
 	@mkdir -p $(VIEW_DIR) $(FLOW_LOGS)
-	for view in slow fast func shift; do \
+	for view in func shift; do \
 		$(VIEW_ENV) VIEW=$$view $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) \
 			-log $(FLOW_LOGS)/7_views_$$view.log flow/views.tcl || exit 1; \
 	done
 	cp $(FLOW_BUILD)/6_final.gds $(VIEW_DIR)/galatea_msr.gds
 	cp $(FLOW_BUILD)/6_final.v $(VIEW_DIR)/galatea_msr.v
 	cp $(FLOW_BUILD)/6_final.spef $(VIEW_DIR)/galatea_msr.spef
+
+# Each corner's session measures the arcs, and two Liberty files are written
+# from them: the late arcs, read with -max, and the early ones, read with -min
+timing-models: final
+	@mkdir -p $(VIEW_DIR) $(FLOW_LOGS)
+	for corner in slow fast; do \
+		$(VIEW_ENV) VIEW=$$corner $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) \
+			-log $(FLOW_LOGS)/7_views_$$corner.log flow/views.tcl || exit 1; \
+		$(PYTHON) scripts/timing_model.py --skeleton $(FLOW_BUILD)/views_model_$$corner.lib \
+			--arcs $(FLOW_BUILD)/views_arcs_$$corner.txt --library galatea_msr_$$corner \
+			--max $(VIEW_DIR)/galatea_msr_$${corner}_max.lib --min $(VIEW_DIR)/galatea_msr_$${corner}_min.lib || exit 1; \
+	done
 
 # VIEW CHECKS
 # Every check runs even when an earlier one failed, and the target fails if
@@ -47,18 +59,64 @@ check-views:
 			> $(VIEW_CHECKS)/sdc_$$mode.log 2>&1 || status=1; \
 		grep -h "^PASS\|^FAIL\|CHECK" $(VIEW_CHECKS)/sdc_$${mode}_source.log $(VIEW_CHECKS)/sdc_$$mode.log; \
 	done; \
+	$(MAKE) --no-print-directory check-models || status=1; \
+	exit $$status
+
+# The block's own figures at each corner, on the hand-off SPEF, and each
+# corner's pair of models timed against them in a top
+MODEL_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(VIEW_DIR)/galatea_msr.v WORK=$(VIEW_CHECKS) \
+	$(STA) -exit -no_init scripts/check_views_liberty.tcl
+
+check-models:
+	@mkdir -p $(VIEW_CHECKS); status=0; \
 	for corner in slow fast; do \
 		PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) VIEW_CORNER=$$corner ODB=$(FLOW_BUILD)/6_final.odb \
 			SPEF=$(VIEW_DIR)/galatea_msr.spef VIEW_SDC=$(VIEW_DIR)/galatea_msr_func.sdc \
 			FIGURES=$(VIEW_CHECKS)/block_$$corner.tcl \
 			$(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) scripts/check_views_block.tcl \
 			> $(VIEW_CHECKS)/block_$$corner.log 2>&1 || status=1; \
-		PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner LIBERTY=$(VIEW_DIR)/galatea_msr_$$corner.lib \
-			NETLIST=$(VIEW_DIR)/galatea_msr.v FIGURES=$(VIEW_CHECKS)/block_$$corner.tcl \
-			REPORT=$(VIEW_CHECKS)/liberty_$$corner.rpt WORK=$(VIEW_CHECKS) \
-			$(STA) -exit -no_init scripts/check_views_liberty.tcl > $(VIEW_CHECKS)/liberty_$$corner.log 2>&1 || status=1; \
+		VIEW_CORNER=$$corner MODEL_MAX=$(VIEW_DIR)/galatea_msr_$${corner}_max.lib \
+			MODEL_MIN=$(VIEW_DIR)/galatea_msr_$${corner}_min.lib FIGURES=$(VIEW_CHECKS)/block_$$corner.tcl \
+			REPORT=$(VIEW_CHECKS)/liberty_$$corner.rpt $(MODEL_CHECK) > $(VIEW_CHECKS)/liberty_$$corner.log 2>&1 || status=1; \
 		cat $(VIEW_CHECKS)/liberty_$$corner.rpt 2>/dev/null || echo "timing model check: FAIL (no report for $$corner)"; \
 	done; \
+	exit $$status
+
+# MODEL CHECK CASES
+# Bad models that the model check must fail, on the figures of check-models:
+# the slow pair against the fast block, the late model read for both sides
+# (one arc serving hold, as write_timing_model gives), the east outputs'
+# early arcs 3 ps later (optimistic, inside the tolerance) and 10 ps earlier
+# (pessimistic, beyond it). The target fails if any case passes.
+CASES = $(VIEW_CHECKS)/cases
+
+check-model-cases:
+	@rm -rf $(CASES); mkdir -p $(CASES); status=0; \
+	for shift in later:3 earlier:-10; do \
+		awk -v ps=$${shift#*:} '$$1 == "early" && $$2 ~ /^(pix_|evt_)/ { $$7 += ps } { print }' \
+			$(FLOW_BUILD)/views_arcs_slow.txt > $(CASES)/arcs_$${shift%:*}.txt; \
+		$(PYTHON) scripts/timing_model.py --skeleton $(FLOW_BUILD)/views_model_slow.lib \
+			--arcs $(CASES)/arcs_$${shift%:*}.txt --library galatea_msr_slow \
+			--max $(CASES)/$${shift%:*}_max.lib --min $(CASES)/$${shift%:*}_min.lib > /dev/null || status=1; \
+	done; \
+	run_case() { \
+		name=$$1; figures=$$2; late=$$3; early=$$4; \
+		VIEW_CORNER=slow MODEL_MAX=$$late MODEL_MIN=$$early FIGURES=$$figures REPORT=$(CASES)/$$name.rpt \
+			$(MODEL_CHECK) > $(CASES)/$$name.log 2>&1; \
+		result=$$?; \
+		if [ $$result -eq 1 ] && grep -q "^timing model check: FAIL" $(CASES)/$$name.rpt; then \
+			echo "case $$name: failed as it should, $$(tail -1 $(CASES)/$$name.rpt)"; \
+		else \
+			echo "case $$name: NOT FAILED (exit $$result)"; status=1; \
+		fi; \
+	}; \
+	sed 's/corner fast/corner slow/' $(VIEW_CHECKS)/block_fast.tcl > $(CASES)/block_fast_as_slow.tcl; \
+	run_case slow_on_fast $(CASES)/block_fast_as_slow.tcl $(VIEW_DIR)/galatea_msr_slow_max.lib $(VIEW_DIR)/galatea_msr_slow_min.lib; \
+	sed 's/^library (galatea_msr_slow_max)/library (galatea_msr_slow_min)/' $(VIEW_DIR)/galatea_msr_slow_max.lib \
+		> $(CASES)/late_as_min.lib; \
+	run_case late_only $(VIEW_CHECKS)/block_slow.tcl $(VIEW_DIR)/galatea_msr_slow_max.lib $(CASES)/late_as_min.lib; \
+	run_case early_later $(VIEW_CHECKS)/block_slow.tcl $(CASES)/later_max.lib $(CASES)/later_min.lib; \
+	run_case early_earlier $(VIEW_CHECKS)/block_slow.tcl $(CASES)/earlier_max.lib $(CASES)/earlier_min.lib; \
 	exit $$status
 
 # LANE REPORTS

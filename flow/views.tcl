@@ -19,15 +19,20 @@ read_spef $build/6_final.spef
 
 # TIMING MODELS
 # write_timing_model adds the driving cell of the clock ports to every arc,
-# and the chip's own driver would count it a second time, so the model is
-# written from a copy of the SDC without set_driving_cell.
+# and the chip's own driver would count it a second time, so the tool's
+# model is written from a copy of the SDC without set_driving_cell. It has
+# one clock-to-output arc for each output, the late one, and no derates, so
+# scripts/timing_model.py keeps only its ports, capacitances, load axes and
+# clock tree paths, and writes the arcs measured below.
 if {$view in {slow fast}} {
     set handle [open $::env(FUNC_SDC)]
     set text [read $handle]
     close $handle
-    if {[regsub -all -line {^set_driving_cell .*$} $text "" text] != 1} {
+    set drive_lines [regexp -all -inline -line {^set_driving_cell .*$} $text]
+    if {[llength $drive_lines] != 1} {
         error "$::env(FUNC_SDC): expected one set_driving_cell line"
     }
+    regsub -all -line {^set_driving_cell .*$} $text "" text
     set model_sdc $build/views_model_$corner.sdc
     set handle [open $model_sdc w]
     puts -nonewline $handle $text
@@ -37,9 +42,24 @@ if {$view in {slow fast}} {
     read_sdc_strict $::env(FUNC_SCAN_SDC)
     set_propagated_clock [all_clocks]
     read_spef $build/6_final.spef
-    write_timing_model -scene $corner -library_name galatea_msr_$corner \
-        $views/galatea_msr_$corner.lib
+    write_timing_model -scene $corner -library_name galatea_msr_$corner $build/views_model_$corner.lib
     file delete $model_sdc
+
+    # ARCS
+    # Measured with the SDC's derates and its input driver, so that the port
+    # slews are the budget's. write_timing_model takes the port loads aside
+    # and back, and the parasitics only take them up again when read anew.
+    source scripts/model_arcs.tcl
+    eval [lindex $drive_lines 0]
+    read_spef $build/6_final.spef
+    set arcs [concat [port_capacitances] [port_drive [lindex $drive_lines 0] $text]]
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $clock_ports} {
+            lappend arcs {*}[input_constraints $port]
+        }
+    }
+    lappend arcs {*}[output_delays]
+    write_arcs $build/views_arcs_$corner.txt $arcs
 }
 
 # RESOLVED SDC

@@ -207,3 +207,14 @@ Cells are instances without fill, taps included where the stage has them.
      - n/a
      - n/a
      - tests-2.rst
+   * - views-2
+     - 312f264 (working tree), routed database of the clean build of f7aaa16
+     - timing models with early and late arcs, on the routed database with own extraction
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - views-2.rst

@@ -38,6 +38,17 @@ if {[llength $derates] == 0} {
     error "$::env(VIEW_SDC): no set_timing_derate"
 }
 
+# MODE
+# The clock muxes' cclk arcs are cut as in the func SDC. Left in, their slew
+# merges into the lane and AHB clocks, which the model's arcs do not see.
+set disabled [regexp -all -inline -line {^set_disable_timing .*$} $text]
+if {[llength $disabled] == 0} {
+    error "$::env(VIEW_SDC): no set_disable_timing"
+}
+foreach command $disabled {
+    eval $command
+}
+
 # Late and early arrival of the rising clock at a register clock pin
 proc clock_arrival {pin_name clock} {
     set pin [get_pins $pin_name]
@@ -91,7 +102,10 @@ proc macro_paths {patterns} {
 }
 
 # FIGURES
-set figures [dict create corner $corner odb $::env(ODB) spef $::env(SPEF)]
+# The derates without objects go with the figures, so that the model check
+# applies them to its top as a chip would.
+set global_derates [lsearch -all -inline -not $derates {*\[*}]
+set figures [dict create corner $corner odb $::env(ODB) spef $::env(SPEF) derates $global_derates]
 foreach condition {derated underated} {
     if {$condition eq "derated"} {
         foreach command $derates {

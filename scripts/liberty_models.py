@@ -71,6 +71,7 @@ def parse_group(tokens, index=0):
             index = skip(index + 1)
             if index < len(tokens) and tokens[index] == "{":
                 node["children"], index = parse_group(tokens, index + 1)
+                node["group"] = True
                 index += 1
             elif index < len(tokens) and tokens[index] == ";":
                 index += 1
