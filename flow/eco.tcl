@@ -47,31 +47,7 @@ foreach inst [$block getInsts] {
 # global router's callbacks, and the first swap then crashed in them.
 set kit_cells [record_kit_cells]
 
-proc swap_to_faster {inst} {
-    set master [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_L $master] || [dict exists $::kit_cells [$inst getName]] || [is_flop $inst]} {
-        return 0
-    }
-    regsub {_L$} $master {_SL} faster
-    set target [[ord::get_db] findMaster $faster]
-    if {$target eq "NULL"} {
-        return 0
-    }
-    $inst swapMaster $target
-    return 1
-}
-
-proc swap_setup_paths {} {
-    set swapped 0
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-        foreach ref [[$path_end path] pins] {
-            set iterm [sta::sta_to_db_pin $ref]
-            if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} continue
-            incr swapped [swap_to_faster [$iterm getInst]]
-        }
-    }
-    return $swapped
-}
+source flow/eco_swaps.tcl
 for {set round 0} {$round < 3} {incr round} {
     set swapped [swap_setup_paths]
     puts "eco: round $round, $swapped cells on failing setup paths swapped to SLVT"
@@ -92,14 +68,35 @@ proc swap_slew_drivers {} {
         if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} continue
         set driver [driver_iterm [$iterm getNet]]
         if {$driver eq ""} continue
-        incr swapped [swap_to_faster [$driver getInst]]
+        set inst [$driver getInst]
+        if {[swap_to_faster $inst 1]} {
+            incr swapped
+            if {[is_flop $inst]} {
+                lappend ::flop_swaps $inst
+            }
+        }
     }
     return $swapped
 }
+set flop_swaps {}
 for {set round 0} {$round < 3} {incr round} {
     set swapped [swap_slew_drivers]
     puts "eco: round $round, $swapped slew drivers swapped to SLVT"
     if {!$swapped} break
+}
+
+# A flop that drives a long scan link or data net past the slew limit may
+# go to SLVT as well, which shortens its clock-to-output, so the flop swaps
+# are undone if hold then fails anywhere.
+set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {[llength $flop_swaps] && $hold_after < 0} {
+    foreach inst $flop_swaps {
+        regsub {_SL$} [[$inst getMaster] getName] {_L} slower
+        $inst swapMaster [[ord::get_db] findMaster $slower]
+    }
+    puts [format "eco: hold %.1f ps with %d flops in SLVT, flop swaps undone" $hold_after [llength $flop_swaps]]
+} else {
+    puts "eco: [llength $flop_swaps] flops driving slew misses swapped to SLVT"
 }
 check_kit_cells $kit_cells
 

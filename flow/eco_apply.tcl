@@ -9,7 +9,10 @@ set handle [open $build/6_eco_swaps.txt]
 set count 0
 foreach line [split [read $handle] \n] {
     if {[string trim $line] eq ""} continue
-    lassign $line name master
+    # Names hold escaped brackets, so the line is split as text, not as a list
+    if {![regexp {^(\S+)\s+(\S+)$} [string trim $line] -> name master]} {
+        error "eco: cannot read swap line $line"
+    }
     set inst [$block findInst $name]
     set target [[ord::get_db] findMaster $master]
     if {$inst eq "NULL" || $target eq "NULL"} {

@@ -197,3 +197,31 @@ mode each.
 Not checked: the ``shift`` mode was read through the ``func`` session with
 ``scan_en`` free, not with the ``shift`` SDC. The per-branch cause of the
 clock estimate's error was not traced further than the class table.
+
+Second database
+---------------
+
+The same measurement on the routed block of the clean build of 95f2fb2,
+which was built with the fitted RC and the margins above, serves as a check
+on a database the fit had not seen. Fitted again there, the layer values
+moved by at most 4% (M2 resistance 0.0674 against 0.0645 kohm/um), and the
+fitted estimate read the extracted resistance 1.08 times too low at the
+median. What extraction added to slew, over the fitted estimate:
+
+.. code-block:: text
+
+   guide length um  pins     p99    max
+   0-10              95214     1.1    12.3
+   10-25             47659     5.4    19.4
+   25-50             31006    10.0    32.3
+   50-100            19233    26.1    96.4
+   100-200            2193    42.4    67.8
+   >200                210    15.2    19.9
+
+Every length class stays inside the 64 ps margin at the 99th percentile.
+Fourteen pins of seven nets came out over 320 ps, by at most 24.6 ps: four
+84 um scan links from drive-1 flops whose estimate read 96 ps low, three
+103 um nets of the same kind, and one 149 um AND2x2 net into the four CRC
+gates. Hold lost at most 14.3 ps at the fast corner (5.1 ps at the 99th
+percentile) and 9.8 ps at the slow corner, and the worst extracted hold in
+the flow's ECO session was +3.9 ps.

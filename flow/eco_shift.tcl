@@ -1,0 +1,106 @@
+source flow/load.tcl
+source flow/clock.tcl
+source flow/extract.tcl
+source flow/eco_swaps.tcl
+read_libraries {slow fast}
+
+read_db $build/5_route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [[$inst getMaster] getName]
+}
+
+# FUNC SWAPS
+set swaps $build/6_eco_swaps.txt
+set handle [open $swaps]
+set func_flops {}
+foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq ""} continue
+    # Names hold escaped brackets, so the line is split as text, not as a list
+    if {![regexp {^(\S+)\s+(\S+)$} [string trim $line] -> name master]} {
+        error "eco: cannot read swap line $line"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: cannot find $name"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    if {[is_flop $inst]} {
+        lappend func_flops $inst
+    }
+}
+close $handle
+
+read_sdc_strict constraints/galatea_msr_shift.sdc
+set_propagated_clock [all_clocks]
+set_flow_rc
+set_flow_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+set kit_cells [record_kit_cells]
+set reports $build/reports
+
+# EXTRACTION
+# As in the func session, extraction drops the router's patches, so this
+# session only adds to the list of swaps.
+extract_routed
+report_stage 6_0_eco_shift_before
+proc undo {insts} {
+    foreach inst $insts {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $::routed [$inst getName]]]
+    }
+}
+
+# SLVT flops of the func session shorten the scan links, whose hold binds
+# in this mode
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {[llength $func_flops] && $hold < 0} {
+    undo $func_flops
+    puts [format "eco: shift hold %.1f ps with %d flops in SLVT, flop swaps undone" $hold [llength $func_flops]]
+}
+
+# SETUP
+# scan_en is due 40% into the shift period and reaches the falling-edge lane
+# flops half a period later, so its buffer tree binds here. Sign-off, with
+# one corner loaded, read these paths 5 ps worse than this session, so paths
+# within 10 ps are swapped too.
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: shift setup %.1f ps, hold %.1f ps before" $setup $hold]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+for {set round 0} {$round < 3} {incr round} {
+    set swapped [swap_setup_paths 10]
+    puts "eco: shift round $round, $swapped cells on failing setup paths swapped to SLVT"
+    if {!$swapped} break
+}
+check_kit_cells $kit_cells
+set changed {}
+foreach inst [$block getInsts] {
+    if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {[llength $changed] && $hold_after < 0 && $hold_after < $hold} {
+    undo $changed
+    puts [format "eco: shift hold %.1f ps after %d swaps, shift swaps undone" $hold_after [llength $changed]]
+}
+
+# SWAP LIST
+set handle [open $swaps w]
+set count 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $routed [$inst getName]] ne $master} {
+        puts $handle "[$inst getName] $master"
+        incr count
+    }
+}
+close $handle
+puts [format "eco: %d swaps in all; shift setup %.1f ps, hold %.1f ps after" \
+    $count [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_stage 6_1_eco_shift_after
