@@ -218,3 +218,36 @@ Cells are instances without fill, taps included where the stage has them.
      - n/a
      - n/a
      - views-2.rst
+   * - rc-1
+     - f7aaa16 (clean build), 95f2fb2 (second database)
+     - global-route estimates against extraction on two routed blocks, layer RC fit
+     - -3.7 extracted (f7aaa16, before the ECO)
+     - n/a
+     - -3.0 (slow, SE), -1.0 (fast), extracted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - rc-1.rst
+   * - signoff-4
+     - f7aaa16 to the clock trees, 95f2fb2 for routing, b95bb84 for the ECO and the recorded sign-off
+     - clean-checkout ``make signoff`` to GDS, full sign-off (SIGNOFF PASS), own checks, views
+     - +2.3 (func SS, sign-off), +3.2 (shift SS)
+     - 0.0
+     - +3.9 (FF, both modes)
+     - 0
+     - 0 router markers, 0 DRC
+     - 80,111 without fill
+     - 10,654 without taps, macros excluded
+     - signoff-4.rst
+   * - eco-2
+     - b95bb84 (working tree)
+     - routed ECO with held nets on rc-1's routed block, two passes of eight iterations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18 router markers after the first pass, 43 after the first iteration of the second (stopped)
+     - n/a
+     - n/a
+     - eco-2.rst
