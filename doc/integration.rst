@@ -288,8 +288,10 @@ check-model-cases`` feeds it four bad inputs, each of which must fail: the
 slow pair against the fast block, the ``_max`` file read for both sides,
 and the east outputs' early arcs moved 3 ps later and 10 ps earlier.
 
-On the clean build's routed database with its own extraction (run
-views-2), both pairs passed: every port of the four interfaces agreed with
+On the released block of signoff-4, ``make check-views`` passed both
+corners, every interface within 0.01 ps of the derated block. On the
+routed database of rc-1 with its own extraction (run views-2), both pairs
+passed as well: every port of the four interfaces agreed with
 the block within 0.001 ps at both corners, and each of the four bad inputs
 failed. The models that ``write_timing_model`` writes alone read up to
 13.1 ps better than the underated block at hold (AHB, slow corner) on the

@@ -123,7 +123,13 @@ part of the build.
 `make ci` runs its two groups side by side: the flow group (synthesis,
 floorplan, global placement with scan stitching, the floorplan check and
 the early sign-off on that placement) and the cases, bench, mutants,
-coverage, assertion runs and mutant proofs. CI_TIME
+coverage, assertion runs and mutant proofs. On a clean clone of e89f7ce
+with an empty HOME, on an otherwise idle machine, `.ci/run` passed in
+35 min 56 s: package install and synthesis 8 min, floorplan 23 s, global
+placement with scan stitching 25 min, then the floorplan check and the early
+sign-off 2.5 min. The RTL group took about 14 min (the mutant proof 10 min)
+inside it. Global placement runs on little more than one core despite its
+eight threads, so the 20-minute aim is not met.
 `build/` holds everything that is built, and each stage reruns only when
 the content of its inputs changes. Detailed routing takes about an hour on
 14 threads (31 GB) beside other runs, and the full sign-off about 23
