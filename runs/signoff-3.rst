@@ -200,5 +200,6 @@ Not run or open
   ``SIGNOFF FAIL galatea_msr (not signed off): 26 passed; failed: slack,
   electrical``. Its 26 passes count ``record``, which the recorded run left
   not applicable.
-- The sign-off ran without ``../shared``, so the lock check was not
-  applicable in this checkout; the locked files are the committed ones.
+- The sign-off ran in a checkout with no locked limits beside it, so the
+  lock check was not applicable there; the locked files are the committed
+  ones.
