@@ -454,6 +454,7 @@ proc check_kit_cells {cells} {
     if {$changed} {
         error "repair changed $changed kit cells from the RTL"
     }
+    check_lane_paths
 }
 
 # REPORTS

@@ -24,6 +24,7 @@ foreach line [split [read $handle] \n] {
 close $handle
 puts "eco: $count cells swapped"
 
+check_lane_paths
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -1,6 +1,6 @@
 proc swap_to_faster {inst {flops 0}} {
     set master [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_L $master] || [dict exists $::kit_cells [$inst getName]] ||
+    if {![string match *_ASAP7_75t_L $master] || [dict exists $::kit_cells [$inst getName]] || [$inst isDoNotTouch] ||
         ([is_flop $inst] && !$flops)} {
         return 0
     }

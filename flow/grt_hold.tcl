@@ -32,6 +32,21 @@ report_stage 5_1_hold_${mode}_${corner}_before
 # The margin covers what extraction takes from a global-route estimate on
 # the fitted RC, as the specification derives it for each corner.
 set hold_margin [dict get {fast 10 slow 10} $corner]
+
+# The lane FIFOs' write pins lost up to 14 ps of hold from this estimate to
+# extraction at the fast corner and 33 ps at the slow one, more than the
+# margin, so their write clocks carry the rest as hold uncertainty here.
+set fifo_margin [dict get {fast 5 slow 25} $corner]
+set write_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+        lappend write_clocks [[sta::find_instance [$inst getName]] find_pin wclk]
+    }
+}
+if {[llength $write_clocks] != 4} {
+    error "expected four lane FIFO write clocks, found [llength $write_clocks]"
+}
+set_clock_uncertainty -hold [expr {8 + $fifo_margin}] $write_clocks
 repair_timing -hold -hold_margin $hold_margin
 check_kit_cells $kit_cells
 detailed_placement

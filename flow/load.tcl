@@ -241,3 +241,82 @@ proc check_macros {halo} {
     }
     puts "macro placement: [llength $macros] macros legal"
 }
+
+# LANE DATA PATHS
+# Each lane data pin reaches its two capture flops through its port buffer
+# and two delay buffers, in this order and through nothing else. The
+# placement stage builds them and marks them dont_touch with their nets.
+set lane_path_masters {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+
+proc lane_path_names {lane bit} {
+    return [list lane${lane}_port_$bit lane${lane}_delay0_$bit lane${lane}_delay1_$bit]
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Problems found on the 68 lane data paths, one line each
+proc lane_path_problems {} {
+    set problems {}
+    foreach lane {0 1 2 3} {
+        for {set bit 0} {$bit < 17} {incr bit} {
+            set port "lane${lane}_data\[$bit\]"
+            set net [[$::block findBTerm $port] getNet]
+            if {[$net isDoNotTouch] == 0} {
+                lappend problems "$port: the port net is not dont_touch"
+            }
+            set broken 0
+            foreach name [lane_path_names $lane $bit] master $::lane_path_masters {
+                set loads [net_loads $net]
+                if {[llength $loads] != 1} {
+                    lappend problems "$port: [$net getName] has [llength $loads] loads where $name should be alone"
+                    set broken 1
+                    break
+                }
+                set inst [[lindex $loads 0] getInst]
+                if {[$inst getName] ne $name || [[$inst getMaster] getName] ne $master} {
+                    lappend problems "$port: [$inst getName] ([[$inst getMaster] getName]) where $name ($master) should be"
+                    set broken 1
+                    break
+                }
+                if {![$inst isDoNotTouch]} {
+                    lappend problems "$port: $name is not dont_touch"
+                }
+                set net [[$inst findITerm Y] getNet]
+                if {![$net isDoNotTouch]} {
+                    lappend problems "$port: [$net getName] is not dont_touch"
+                }
+            }
+            if {$broken} continue
+            set loads [net_loads $net]
+            set flops 0
+            foreach iterm $loads {
+                if {[is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "D"} {
+                    incr flops
+                }
+            }
+            if {$flops != 2 || [llength $loads] != 2} {
+                lappend problems "$port: [$net getName] drives [llength $loads] pins, $flops of them flop D pins, not the two capture flops"
+            }
+        }
+    }
+    return $problems
+}
+
+proc check_lane_paths {} {
+    set problems [lane_path_problems]
+    foreach problem $problems {
+        puts "lane path: $problem"
+    }
+    if {[llength $problems]} {
+        error "[llength $problems] lane data paths differ from their design"
+    }
+    puts "lane paths: 68 as designed"
+}

@@ -41,6 +41,75 @@ read_sdc_strict flow/scan_links.sdc
 # since the scan link constraints.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# INPUT PIN BUFFERS
+# buffer_ports leaves a port alone when synthesis already gave it a buffer
+# or a fanout of buffers (hwrite, hresetn) or it is a clock (hclk), and
+# those were placed by their loads, up to 90 um of wire behind the pin. A
+# hand-off model that reads only the pin capacitance is then optimistic by
+# that wire with a weak driver at the top. Each such input gets a buffer at
+# its pin. Every input's pin buffer and port net are dont_touch, so that no
+# later repair moves the buffer off the pin or drops it.
+set dbu [$block getDbUnitsPerMicron]
+set pin_buffers 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [regexp {^(cclk|lclk\d|scan_.*|lane\d_data.*)$} $name]} continue
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set at_pin 0
+    if {[llength $loads] == 1} {
+        set load [[lindex $loads 0] getInst]
+        lassign [$load getLocation] x y
+        set at_pin [expr {[string match BUF* [[$load getMaster] getName]] &&
+            abs($x / double($dbu) - $pin_x) + abs($y / double($dbu) - $pin_y) < 5.0}]
+    }
+    if {!$at_pin} {
+        set cell [expr {$name eq "hclk" ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+        insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name pin_buffer -location [list $pin_x $pin_y]
+        incr pin_buffers
+    }
+    set net [$bterm getNet]
+    if {[llength [$net getITerms]] != 1} {
+        error "$name: the port net has [llength [$net getITerms]] loads after buffering"
+    }
+    $net setDoNotTouch 1
+    [[lindex [$net getITerms] 0] getInst] setDoNotTouch 1
+}
+puts "place: $pin_buffers input pin buffers added"
+
+# LANE DATA PATHS
+# Behind its port buffer, each lane data pin gets two delay buffers, the
+# same on all 68 pins, ahead of its two capture flops. They carry the shift
+# hold at the pins against the lane flops' clock lead (specification, clock
+# section), so that repair puts no hold buffer on a few pins only, which
+# skewed the capture window. All three cells and their nets are dont_touch.
+foreach lane {0 1 2 3} {
+    for {set bit 0} {$bit < 17} {incr bit} {
+        set bterm [$block findBTerm "lane${lane}_data\[$bit\]"]
+        set cells [list [[lindex [[$bterm getNet] getITerms] 0] getInst]]
+        lassign [[lindex $cells 0] getLocation] x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        foreach stage {0 1} {
+            set net [[[lindex $cells end] findITerm Y] getNet]
+            insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name lane_delay \
+                -net_name lane_delay -location $location
+            lappend cells [[driver_iterm $net] getInst]
+        }
+        [$bterm getNet] setDoNotTouch 1
+        foreach cell $cells name [lane_path_names $lane $bit] {
+            $cell rename $name
+            $cell setDoNotTouch 1
+            [[$cell findITerm Y] getNet] setDoNotTouch 1
+        }
+    }
+}
+check_lane_paths
+
 unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
@@ -67,6 +136,7 @@ dict for {name master} $kit_cells {
 if {$changed} {
     error "repair changed $changed kit cells from the RTL"
 }
+check_lane_paths
 
 # LEGALIZATION
 detailed_placement

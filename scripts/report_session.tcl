@@ -12,7 +12,7 @@ set odb_file $::env(ODB)
 set report_file $::env(REPORT)
 set spef_file [expr {[info exists ::env(SPEF_SLOW)] ? $::env(SPEF_SLOW) : ""}]
 set sdc_file [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/galatea_msr_func.sdc"}]
-foreach file [list $odb_file $sdc_file {*}[expr {$spef_file eq "extract" ? "" : $spef_file}]] {
+foreach file [list $odb_file $sdc_file {*}[expr {$spef_file in {extract grt} ? "" : $spef_file}]] {
     if {![file readable $file]} {
         error "cannot read $file"
     }
@@ -31,6 +31,20 @@ set_flow_rc
 proc load_parasitics {} {
     if {$::spef_file eq ""} {
         estimate_parasitics -placement
+        return
+    }
+
+    # SPEF_SLOW=grt estimates from the stored global routes on the fitted
+    # layer RC, as the global-route stage and its hold passes time them
+    if {$::spef_file eq "grt"} {
+        if {![info exists ::grt_loaded]} {
+            source flow/grt_rc.tcl
+            set_routing_layers -signal M2-M7 -clock M4-M7
+            set_global_routing_layer_adjustment M2-M7 0.25
+            global_route -start_incremental
+            set ::grt_loaded 1
+        }
+        estimate_parasitics -global_routing
         return
     }
 
@@ -80,6 +94,8 @@ proc load_parasitics {} {
 }
 if {$spef_file eq ""} {
     set parasitics "estimated from placement (estimate_parasitics -placement), no SPEF given"
+} elseif {$spef_file eq "grt"} {
+    set parasitics "estimated from the stored global routes on the fitted layer RC (flow/grt_rc.tcl)"
 } elseif {$spef_file eq "extract"} {
     set parasitics "extracted from the routed database in this session, with the kit's via resistances"
 } else {
