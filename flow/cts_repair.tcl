@@ -36,7 +36,7 @@ check_kit_cells $kit_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-global_connect
+connect_supplies
 check_supply_pins
 
 # REPORTS

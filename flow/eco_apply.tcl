@@ -26,6 +26,6 @@ puts "eco: $count cells swapped"
 
 check_lane_paths
 check_placement -verbose
-global_connect
+connect_supplies
 check_supply_pins
 write_db $build/6_eco.odb

@@ -45,7 +45,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
 check_placement -verbose
-global_connect
+connect_supplies
 check_supply_pins
 
 # REPORTS

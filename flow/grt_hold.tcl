@@ -56,7 +56,7 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $reports/5_1_congestion_hold_${mode}_${corner}.rpt
 check_placement -verbose
-global_connect
+connect_supplies
 check_supply_pins
 
 # REPORTS

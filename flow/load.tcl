@@ -320,3 +320,20 @@ proc check_lane_paths {} {
     }
     puts "lane paths: 68 as designed"
 }
+
+# SUPPLY CONNECTIONS
+# global_connect skips dont_touch cells, which left the lane and pin
+# buffers without supplies, so their marks are lifted around it
+proc connect_supplies {} {
+    set kept {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            lappend kept $inst
+            $inst setDoNotTouch 0
+        }
+    }
+    global_connect
+    foreach inst $kept {
+        $inst setDoNotTouch 1
+    }
+}

@@ -143,7 +143,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_macros 1.08
-global_connect
+connect_supplies
 check_supply_pins
 
 # REPORTS

@@ -26,7 +26,7 @@ write_db $build/5_2_route_unfilled.odb
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fill_cells
 check_placement -verbose
-global_connect
+connect_supplies
 check_supply_pins
 
 write_db $build/5_route.odb

@@ -24,7 +24,7 @@ repair_timing -hold -hold_margin 10
 check_kit_cells $kit_cells
 detailed_placement
 check_placement -verbose
-global_connect
+connect_supplies
 check_supply_pins
 
 # REPORTS

@@ -9,7 +9,7 @@ LANE_RUN      ?= $(notdir $(FLOW_BUILD))
 
 VIEW_ENV = $(STAGE_ENV) VIEW_DIR=$(VIEW_DIR) FUNC_SCAN_SDC=$(FUNC_SCAN_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
-.PHONY: views timing-models check-views check-models check-model-cases lane-reports lane-report-doc
+.PHONY: views timing-models check-views check-models check-model-cases lane-reports lane-reports-grt lane-report-cases lane-report-doc
 
 # HAND-OFF VIEWS
 # One session a view: the timing model of each corner, then the resolved SDC
@@ -63,22 +63,31 @@ check-views:
 	exit $$status
 
 # The block's own figures at each corner, on the hand-off SPEF, and each
-# corner's pair of models timed against them in a top
+# corner's pair of models timed against them in a top. The weak case drives
+# every data input from an INVx1, which shows wire left behind a pin. There
+# the models, whose arcs hold one value each, may read up to 5 ps better
+# than the block, which the slower transition alone gave on release 1.1's
+# buffered pins (4.0 ps at most); a pin with its buffer far from it read
+# 9.3 ps better.
 MODEL_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(VIEW_DIR)/galatea_msr.v WORK=$(VIEW_CHECKS) \
 	$(STA) -exit -no_init scripts/check_views_liberty.tcl
+MODEL_DRIVERS = :BUFx2_ASAP7_75t_L:0.01 _weak:INVx1_ASAP7_75t_L:5
 
 check-models:
 	@mkdir -p $(VIEW_CHECKS); status=0; \
 	for corner in slow fast; do \
-		PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) VIEW_CORNER=$$corner ODB=$(FLOW_BUILD)/6_final.odb \
-			SPEF=$(VIEW_DIR)/galatea_msr.spef VIEW_SDC=$(VIEW_DIR)/galatea_msr_func.sdc \
-			FIGURES=$(VIEW_CHECKS)/block_$$corner.tcl \
+	for driver in $(MODEL_DRIVERS); do \
+		name=$${corner}$${driver%%:*}; cell=$${driver#*:}; cell=$${cell%%:*}; \
+		VIEW_DRIVER=$$cell PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) VIEW_CORNER=$$corner \
+			ODB=$(FLOW_BUILD)/6_final.odb SPEF=$(VIEW_DIR)/galatea_msr.spef VIEW_SDC=$(VIEW_DIR)/galatea_msr_func.sdc \
+			FIGURES=$(VIEW_CHECKS)/block_$$name.tcl \
 			$(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) scripts/check_views_block.tcl \
-			> $(VIEW_CHECKS)/block_$$corner.log 2>&1 || status=1; \
-		VIEW_CORNER=$$corner MODEL_MAX=$(VIEW_DIR)/galatea_msr_$${corner}_max.lib \
-			MODEL_MIN=$(VIEW_DIR)/galatea_msr_$${corner}_min.lib FIGURES=$(VIEW_CHECKS)/block_$$corner.tcl \
-			REPORT=$(VIEW_CHECKS)/liberty_$$corner.rpt $(MODEL_CHECK) > $(VIEW_CHECKS)/liberty_$$corner.log 2>&1 || status=1; \
-		cat $(VIEW_CHECKS)/liberty_$$corner.rpt 2>/dev/null || echo "timing model check: FAIL (no report for $$corner)"; \
+			> $(VIEW_CHECKS)/block_$$name.log 2>&1 || status=1; \
+		VIEW_DRIVER=$$cell MODEL_OPTIMISM=$${driver##*:} VIEW_CORNER=$$corner MODEL_MAX=$(VIEW_DIR)/galatea_msr_$${corner}_max.lib \
+			MODEL_MIN=$(VIEW_DIR)/galatea_msr_$${corner}_min.lib FIGURES=$(VIEW_CHECKS)/block_$$name.tcl \
+			REPORT=$(VIEW_CHECKS)/liberty_$$name.rpt $(MODEL_CHECK) > $(VIEW_CHECKS)/liberty_$$name.log 2>&1 || status=1; \
+		cat $(VIEW_CHECKS)/liberty_$$name.rpt 2>/dev/null || echo "timing model check: FAIL (no report for $$name)"; \
+	done; \
 	done; \
 	exit $$status
 
@@ -127,6 +136,30 @@ lane-reports:
 	for corner in slow fast; do \
 		$(REPORT_ENV) REPORT_CORNER=$$corner REPORT=$(REPORT_BASE)_lane_$$corner.rpt \
 			$(OPENROAD) -exit -no_init -threads $(REPORT_THREADS) scripts/lane_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The lane report at global route, on the stored routes and the fitted RC
+lane-reports-grt:
+	$(MAKE) --no-print-directory lane-reports ODB=$(FLOW_BUILD)/5_1_grt.odb SPEF_SLOW=grt
+
+# Two bad databases that the lane report must fail on its path check: a
+# buffer added to one lane data path, and a port buffer resized
+LANE_CASES = build/lane_cases
+
+lane-report-cases:
+	@rm -rf $(LANE_CASES); mkdir -p $(LANE_CASES); status=0; \
+	for case in buffer resize; do \
+		$(STAGE_ENV) ODB=$(ODB) CASE=$$case OUT=$(LANE_CASES)/$$case.odb $(OPENROAD) -exit -no_init \
+			scripts/lane_report_case.tcl > $(LANE_CASES)/$${case}_db.log 2>&1 || { echo "case $$case: no database"; status=1; continue; }; \
+		$(REPORT_ENV) ODB=$(LANE_CASES)/$$case.odb SPEF_SLOW= REPORT=$(LANE_CASES)/$$case.rpt \
+			$(OPENROAD) -exit -no_init -threads $(REPORT_THREADS) scripts/lane_report.tcl > $(LANE_CASES)/$$case.log 2>&1; \
+		result=$$?; \
+		if [ $$result -eq 1 ] && grep -q "^lane report: FAIL.*lane paths" $(LANE_CASES)/$$case.rpt; then \
+			echo "case $$case: failed as it should, $$(grep -m1 '^problem: path' $(LANE_CASES)/$$case.rpt)"; \
+		else \
+			echo "case $$case: NOT FAILED (exit $$result)"; status=1; \
+		fi; \
 	done; \
 	exit $$status
 
