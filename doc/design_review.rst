@@ -154,3 +154,78 @@ result is in the README's results table.
        ``shift``, so the lane data pins need no hold buffers in either mode.
      - Per-lane capture report (``make lane-report``) on the routed
        database.
+
+Lane capture for release 1.2
+----------------------------
+
+S4's fix did not hold in release 1.1: repair still put hold buffers on a
+few lane data pins in ``shift``, and lane 3's capture spread reached
+52.8 ps. The plan to close it was reviewed in the same way, with the
+requirements, the locked limits and the released project, and L1 to L5
+were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - high
+     - A larger lane clock lead alone to meet ``shift`` hold at the lane
+       pins at the fast corner: the lead shrinks to about two thirds there,
+       so each ps of fast-corner hold costs about 1.5 ps of slow-corner
+       ``shift`` setup of ``scan_en`` into the falling-edge lane flops
+       (3.2 ps left), and more lane-to-core hold buffers with 987 of 1,000
+       spent.
+     - The lead stays at 60 ps. Every lane data path carries the same two
+       BUFx2 delay buffers behind its port buffer, which moves the pins'
+       ``shift`` hold without changing the spread. The derivation is in the
+       specification's clock section.
+     - Run record lane-1 (the pins' ``shift`` hold at both corners);
+       ``shift`` setup and the lane reports of the release 1.2 sign-off run.
+   * - L2
+     - high
+     - With the lane data nets kept from repair, a ``shift`` hold miss at a
+       lane pin cannot be mended after routing, and the 10 ps hold margin
+       was derived in ``func`` only, without the lane FIFO write pins
+       (up to 13.8 ps lost) or the branches hung like the lane muxes.
+     - The ``shift`` loss from estimate to extraction was measured: at most
+       4.7 ps at the lane capture flops and 14.3 ps (fast) or 33.1 ps
+       (slow) at the FIFO write pins. The FIFO write clocks carry the
+       excess as hold uncertainty in the global-route hold passes. The only
+       remedy after routing is a delay added to a whole lane alike.
+     - Run record lane-1; specification, routing estimates and margins.
+   * - L3
+     - medium
+     - The lane report without a SPEF used the placement estimate on the
+       platform RC, while clock nets, left out of the fit, arrive 16 to
+       25 ps early against extraction, so a spread that passes before
+       routing can fail after.
+     - The lane report has a global-route mode on the fitted RC
+       (``make lane-reports-grt``), compared flop by flop with the
+       extracted block. Only the extracted report decides.
+     - Lane reports at global route and on the extracted block of the
+       release 1.2 run.
+   * - L4
+     - medium
+     - ``dont_touch`` on the lane data nets before ``buffer_ports`` makes
+       it skip them, so 68 pins lose their port buffers, and ``dont_touch``
+       on a net does not stop its driver being resized.
+     - The marks are set after ``buffer_ports``, on the port buffers, the
+       delay buffers and their nets. The lane path check compares each
+       cell's name and type, in every repair stage and in the lane report.
+     - ``make lane-report-cases``: the lane report fails on a database
+       with a buffer added to one lane path and on one with a port buffer
+       resized.
+   * - L5
+     - low
+     - Placing the port and clock buffers among the 34 capture flops
+       conflicts with each lane's exclusive fence, whose group and CI check
+       hold exactly the 34 flops.
+     - The fences and their members stay as they are. The port and delay
+       buffers belong to no group and are placed beside the fence.
+     - CI floorplan check (fence members and area).

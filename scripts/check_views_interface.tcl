@@ -14,6 +14,10 @@ set interfaces {
 # against the clock at the port. The budgets that the func SDC takes from a
 # reference register get that register's clock arrival, measured in the
 # block session, added as a number.
+# The top's driver at every data input, BUFx2 as the budget gives unless the
+# check asks for a weaker one. Clock inputs keep the budget's BUFx2.
+set view_driver [expr {[info exists ::env(VIEW_DRIVER)] && $::env(VIEW_DRIVER) ne "" ? $::env(VIEW_DRIVER) : "BUFx2_ASAP7_75t_L"}]
+
 proc apply_clocks {} {
     create_clock -name cclk -period 888.8 [get_ports cclk]
     foreach lane {0 1 2 3} {
@@ -27,7 +31,8 @@ proc apply_clocks {} {
     set_propagated_clock [all_clocks]
     set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {cclk lclk* hclk}]
+    set_driving_cell -lib_cell $::view_driver -pin Y [all_inputs -no_clocks]
     set_load 4 [all_outputs]
 }
 

@@ -19,9 +19,12 @@ if {[dict get $block_figures corner] ne $corner} {
 # The models carry the block's derates, so they are held to its derated
 # timing. A model may read worse than the block by up to the tolerance and
 # never better: a difference in its favour beyond the rounding of the
-# Liberty values fails. The underated block is shown beside it.
+# Liberty values fails. The underated block is shown beside it. Behind a
+# driver other than the budget's, the model's single-valued arcs miss the
+# block's response to the slower transition, so that case is given a bound
+# on optimism of its own.
 set tolerance [expr {[info exists ::env(MODEL_TOLERANCE)] ? $::env(MODEL_TOLERANCE) : 5.0}]
-set rounding 0.01
+set rounding [expr {[info exists ::env(MODEL_OPTIMISM)] && $::env(MODEL_OPTIMISM) ne "" ? $::env(MODEL_OPTIMISM) : 0.01}]
 
 # TOP
 # The ports of the hand-off netlist, each wired straight to the block
@@ -90,7 +93,7 @@ lappend lines ""
 lappend lines "model        $::env(MODEL_MAX) (-max) and $::env(MODEL_MIN) (-min), in a top that only"
 lappend lines "             instantiates the block, with the block's derates on all but the model"
 lappend lines "block        [dict get $block_figures odb], SPEF [dict get $block_figures spef]"
-lappend lines "boundary     func clocks, uncertainties, BUFx2 driver and 4 fF load; port budgets against"
+lappend lines "boundary     func clocks, uncertainties, $view_driver driver and 4 fF load; port budgets against"
 lappend lines "             the clock at the port, with the reference register's arrival of the resolved"
 lappend lines "             func SDC added where the SDC counts from it"
 lappend lines "figure       worst slack over the interface's ports, ps; difference = model - block for"

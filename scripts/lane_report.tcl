@@ -176,6 +176,17 @@ foreach lane {0 1 2 3} {
     }
 }
 
+# DESIGNED PATHS
+# Each lane data pin must reach its flops through its port buffer and two
+# delay buffers of the designed type, dont_touch, and nothing else
+set path_problems [lane_path_problems]
+foreach problem $path_problems {
+    lappend problems "path $problem"
+}
+if {[llength $path_problems]} {
+    lappend failures "lane paths"
+}
+
 # REPORT
 proc cell {value} {
     return [expr {$value eq "" ? "-" : [format %.1f $value]}]
@@ -194,6 +205,7 @@ line "                the worse of the rising and falling data"
 line "data - clock    data less the insertion at the same flop, spread = largest less smallest in the lane"
 line "setup, hold     worst slack from the lane data ports to the capture flops, against the SDC's input"
 line "                delays (400 ps max, 160 ps min after each lclk edge) and lclk uncertainty (40 ps, 8 ps)"
+line "paths           each data pin through [join $lane_path_masters { > }] (port buffer, two delay buffers), dont_touch"
 line "targets         insertion <= $insertion_target ps, spread <= $spread_target ps, setup and hold slack >= $slack_target ps"
 line
 line "All figures in ps."
