@@ -49,9 +49,10 @@ Lane 1 got one buffer on each pin, ahead of both flops, so its paths stayed
 alike and its spread was 12.2 ps. Lanes 0 and 2 got one buffer ahead of both
 flops and a second one ahead of the rising-edge flop only, which delays 17
 of their 34 paths by about 24 ps at the slow corner: spreads of 35.7 and
-34.5 ps. Lane 3 had that too, and the global-route pass put a third buffer
-on seven rising-edge paths (``hold7198`` on ``lane3_data[4]`` among them),
-for 52.8 ps. Only the rising-edge flops need ``shift`` hold, since the
+34.5 ps. Lane 3 had that too, and the global-route pass put one more buffer
+ahead of both flops of seven pins (``hold7198`` on ``lane3_data[4]`` among
+them), so that those pins' rising-edge paths carried four cells against
+two on the other pins' falling-edge paths: 52.8 ps. Only the rising-edge flops need ``shift`` hold, since the
 falling-edge ones capture half a shift period later. Lane 1 needed fewer
 buffers because its scan mux took ``cclk`` from a tree net that clocks its
 flops about 10 ps earlier than the other lanes' at the fast corner.
@@ -95,6 +96,18 @@ the port buffer):
      - 48.0 to 94.8
      - 105.4 / 62.3
      - 10 / 17 / 7
+
+Lane 3 at the slow corner in ``func``, from the report (the paths with
+the smallest and the largest data-minus-clock, and both paths of
+``lane3_data[4]``; the flop column is left out):
+
+.. code-block:: text
+
+   lane port           edge     wire    data   clock    d - c   setup    hold  cells
+   3    lane3_data[2]  fall      9.3    48.0   109.8    -61.9   376.0    62.3  BUFx2_L>BUFx2_L
+   3    lane3_data[4]  rise     13.9    91.9   104.3    -12.4   337.0   122.6  BUFx2_L>BUFx2_L>BUFx2_L>BUFx2_L
+   3    lane3_data[4]  fall     11.5    69.0   110.3    -41.3   355.7    77.9  BUFx2_L>BUFx2_L>BUFx2_L
+   3    lane3_data[11] rise     17.4    94.8   103.9     -9.1   333.3   126.0  BUFx2_L>BUFx2_L>BUFx2_L>BUFx2_L
 
 Fast corner, ``shift``, hold slack at the rising-edge flops: lane 0 14.1 ps,
 lane 1 11.5 ps, lane 2 20.1 ps, lane 3 18.1 ps (worst pin of each). Behind

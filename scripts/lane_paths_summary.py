@@ -54,7 +54,7 @@ def lanes(flops, title):
     print()
 
 
-def loss(estimate, extracted, title, key="hold"):
+def loss(estimate, extracted, title, key="hold", note="(estimate less extraction; a positive max is slack lost)"):
     print(title)
     groups = defaultdict(list)
     for name, row in extracted.items():
@@ -63,11 +63,11 @@ def loss(estimate, extracted, title, key="hold"):
         group = row.get("lane", None)
         label = f"lane {group} {row['edge']} flops" if group is not None else "FIFO " + name.split("/")[-1].split("[")[0]
         groups[label].append(estimate[name][key] - row[key])
-    print(f"{'endpoints':<28}{'count':>6}{'median':>8}{'worst':>8}{'best':>8}")
+    print(f"{'endpoints':<28}{'count':>6}{'median':>8}{'max':>8}{'min':>8}")
     for label in sorted(groups):
         values = groups[label]
         print(f"{label:<28}{len(values):6d}{statistics.median(values):8.1f}{max(values):8.1f}{min(values):8.1f}")
-    print("(estimate less extraction; positive is slack lost)")
+    print(note)
     print()
 
 
@@ -82,6 +82,8 @@ def main():
     if args.estimate:
         estimate_flops, estimate_fifo = read(args.estimate)
         lanes(estimate_flops, f"{args.title} global-route estimate")
+        loss(estimate_flops, flops, f"{args.title} data - clock, estimate against extraction, capture flops",
+             key="diff", note="(estimate less extraction, per flop)")
         loss(estimate_flops, flops, f"{args.title} hold, estimate to extraction, capture flops")
         loss(estimate_fifo, fifo, f"{args.title} hold, estimate to extraction, lane FIFO write pins")
 
