@@ -77,6 +77,18 @@ for {set round 0} {$round < 3} {incr round} {
     puts "eco: shift round $round, $swapped cells on failing setup paths swapped to SLVT"
     if {!$swapped} break
 }
+
+# ENDPOINT FLOPS
+# Where the path still misses with every cell on it in SLVT, as on scan_en
+# into lane 3's falling-edge flops, the flop itself goes to SLVT, whose
+# setup time is about 5 ps shorter. The same 10 ps window applies.
+set flop_swaps 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 10] {
+    set iterm [sta::sta_to_db_pin [$path_end pin]]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    incr flop_swaps [swap_to_faster [$iterm getInst] 1]
+}
+puts "eco: $flop_swaps endpoint flops of failing shift setup paths swapped to SLVT"
 check_kit_cells $kit_cells
 set changed {}
 foreach inst [$block getInsts] {
