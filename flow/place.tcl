@@ -88,12 +88,18 @@ puts "place: $pin_buffers input pin buffers added"
 # hold at the pins against the lane flops' clock lead (specification, clock
 # section), so that repair puts no hold buffer on a few pins only, which
 # skewed the capture window. All three cells and their nets are dont_touch.
+# The delay buffers start beside the fence's east edge, level with their
+# flops, so that each pin's detour round the fence falls on the same side.
 foreach lane {0 1 2 3} {
+    set fence_east [expr {[[lindex [[$block findRegion lane${lane}_capture] getBoundaries] 0] xMax] / double($dbu)}]
     for {set bit 0} {$bit < 17} {incr bit} {
         set bterm [$block findBTerm "lane${lane}_data\[$bit\]"]
         set cells [list [[lindex [[$bterm getNet] getITerms] 0] getInst]]
-        lassign [[lindex $cells 0] getLocation] x y
-        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        set ys {}
+        foreach iterm [net_loads [[[lindex $cells 0] findITerm Y] getNet]] {
+            lappend ys [lindex [[$iterm getInst] getLocation] 1]
+        }
+        set location [list [expr {$fence_east + 0.6}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys] * $dbu)}]]
         foreach stage {0 1} {
             set net [[[lindex $cells end] findITerm Y] getNet]
             insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name lane_delay \
