@@ -305,6 +305,13 @@ proc delay_macro_trees {advance} {
 # core flops then need hold buffers in shift.
 set lane_shift_lead 60.0
 
+# The taps are coarse: in release 1.2's first run all four lanes landed on
+# one net, which gave lane 3, with the shortest branch, a lead of 56 ps and
+# the others 51 ps. scan_en then missed lane 3's falling-edge flops in shift
+# by 4 ps at sign-off. A lane whose tap would lead by more than this gets an
+# LVT tap buffer, about 6 ps slower, instead of the SLVT one.
+set lane_shift_lead_max 52.0
+
 proc arrival_at {pin_name clock} {
     set pin [sta::find_pin $pin_name]
     if {$pin eq "NULL" || $pin eq ""} {
@@ -397,10 +404,14 @@ proc balance_branches {} {
             }
         }
         lassign $best net time x y
-        add_clock_buffer clkbuf_branch_$count BUFx8_ASAP7_75t_SL $net [list $iterm] $x $y
+        set buffer BUFx8_ASAP7_75t_SL
+        if {$lead > 0 && $cclk_mean - $branch - $buffer_delay - $time > $::lane_shift_lead_max} {
+            set buffer BUFx8_ASAP7_75t_L
+        }
+        add_clock_buffer clkbuf_branch_$count $buffer $net [list $iterm] $x $y
         incr count
-        puts [format "cts: %s/%s branch %.1f ps, starts %.1f ps, now on %s at %.1f ps (target %.1f)" \
-            [$inst getName] $pin $branch $starts [$net getName] $time $target]
+        puts [format "cts: %s/%s branch %.1f ps, starts %.1f ps, now on %s at %.1f ps (target %.1f) through %s" \
+            [$inst getName] $pin $branch $starts [$net getName] $time $target $buffer]
     }
     puts "cts: [remove_dangling_buffers] buffers left without sinks removed"
 }
