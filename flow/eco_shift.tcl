@@ -89,6 +89,39 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
     incr flop_swaps [swap_to_faster [$iterm getInst] 1]
 }
 puts "eco: $flop_swaps endpoint flops of failing shift setup paths swapped to SLVT"
+
+# LANE CLOCK LEAVES
+# Sign-off, one corner at a time, read these paths 5.2 ps worse than this
+# session (release 1.2: +3.4 ps here, -1.8 ps there). A falling-edge lane
+# flop still within 6 ps then gets its clock later: the lane tree's leaf
+# buffer that clocks it goes from SLVT to LVT, about 5 ps slower. That leaf
+# also clocks rising-edge flops of the lane, whose shift hold at the pins
+# keeps about 13 ps at the fast corner, and the swap is undone if shift
+# hold gets worse and fails.
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set leaves {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 6] {
+    set iterm [sta::sta_to_db_pin [$path_end pin]]
+    if {$iterm eq "NULL" || $iterm eq "" || ![string match *u_capture.fall_half* [[$iterm getInst] getName]]} continue
+    set driver [driver_iterm [[[$iterm getInst] findITerm CLK] getNet]]
+    if {$driver eq ""} continue
+    set leaf [$driver getInst]
+    set master [[$leaf getMaster] getName]
+    if {![is_clock_buffer $leaf] || ![string match *_ASAP7_75t_SL $master] || $leaf in $leaves} continue
+    regsub {_SL$} $master {_L} slower
+    $leaf swapMaster [[ord::get_db] findMaster $slower]
+    lappend leaves $leaf
+}
+set hold_leaves [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {[llength $leaves] && $hold_leaves < 0 && $hold_leaves < $hold_before} {
+    foreach leaf $leaves {
+        regsub {_L$} [[$leaf getMaster] getName] {_SL} faster
+        $leaf swapMaster [[ord::get_db] findMaster $faster]
+    }
+    puts [format "eco: shift hold %.1f ps with %d lane clock leaves in LVT, leaf swaps undone" $hold_leaves [llength $leaves]]
+} else {
+    puts "eco: [llength $leaves] lane clock leaves of failing shift setup paths swapped to LVT"
+}
 check_kit_cells $kit_cells
 set changed {}
 foreach inst [$block getInsts] {
