@@ -288,7 +288,7 @@ check-model-cases`` feeds it four bad inputs, each of which must fail: the
 slow pair against the fast block, the ``_max`` file read for both sides,
 and the east outputs' early arcs moved 3 ps later and 10 ps earlier.
 
-On the released block of signoff-4, ``make check-views`` passed both
+On the released block of signoff-5, ``make check-views`` passed both
 corners, every interface within 0.01 ps of the derated block. On the
 routed database of rc-1 with its own extraction (run views-2), both pairs
 passed as well: every port of the four interfaces agreed with
@@ -298,36 +298,37 @@ failed. The models that ``write_timing_model`` writes alone read up to
 same database, and up to 39 ps better than the derated block when read as
 above.
 
-The model equals the block at the budget's boundary only. Three inputs
-carry long wires behind their pins inside the block (``hresetn`` 21 fF,
-``hwrite`` 17 fF, ``hclk`` 15 fF), which a Liberty pin can only show as a
-lumped capacitance, and the arcs are taken at the slew of the budget's
-driver. With other drivers or loads at the slow corner, the model read
-better than the block by up to:
+Every data input has its buffer at the pin, and ``hclk`` a BUFx4 there,
+so no input carries more wire than the few microns to that buffer. The
+arcs are still taken at the transition of the budget's driver, and the
+block's port buffers slow with a slower input transition, which one value
+per arc cannot follow. With an INVx1 at every data input (the clock inputs
+keep the budget's BUFx2), the models of release 1.2 read better than the
+derated block by at most (setup / hold, run views-3):
 
 .. list-table::
    :header-rows: 1
 
-   * - boundary
+   * - corner
      - lane
      - timestamp
      - east
      - AHB
-   * - ``BUFx6f_ASAP7_75t_L`` driver, 4 fF
-     - 0.6 ps
-     - 1.0 ps
-     - 1.9 ps
-     - 2.9 ps
-   * - ``INVx1_ASAP7_75t_L`` driver, 4 fF
-     - 1.5 ps
-     - 3.0 ps
-     - 2.7 ps
-     - 9.3 ps
-   * - ``BUFx2_ASAP7_75t_L`` driver, 12 fF
-     - 0.0 ps
-     - 0.0 ps
-     - 0.5 ps
-     - 2.0 ps
+   * - slow
+     - 1.8 / 0.8 ps
+     - 4.1 / 0.4 ps
+     - 0.0 / 0.0 ps
+     - 3.3 / 0.6 ps
+   * - fast
+     - 0.4 / 0.4 ps
+     - 1.4 / 0.1 ps
+     - 0.0 / 0.0 ps
+     - 1.1 / 0.2 ps
+
+``make check-models`` holds this weak-driver case to 5 ps. Release 1.1's
+models fail it at the slow corner, 9.3 ps better than the block at
+``hresetn``, ``hwrite`` and ``hwdata[0]``, whose buffers then stood by
+their loads up to 90 um from the pin.
 
 The chip must therefore drive these ports as the budgets say, or keep this
 margin on them, or time them flat.

@@ -98,3 +98,18 @@ report also stopped on a truncated SPEF (``leaves 70920 loaded drivers
 unannotated``), and both stop on a missing database.
 ``scripts/utilization_report.py`` failed on 3_place.odb when held to the
 final band (50.8% against 51% to 55%) and with ``--slvt-share 0.001``.
+
+The lane report's path check (release 1.2) failed, through ``make
+lane-report-cases``, on two databases made from signoff-5's final one: a
+buffer added after ``lane2_delay1_5`` (``net7226 is not dont_touch``, and
+the net drives no capture flop) and ``lane1_port_7`` resized to BUFx4
+(``lane1_port_7 (BUFx4_ASAP7_75t_L) where lane1_port_7 (BUFx2_ASAP7_75t_L)
+should be``). The same cases had failed on the first pass's placement
+database, where the unmodified control database reported no path problem.
+Every flow stage runs the same check after its repair and stops on a
+difference.
+
+The model check's weak-driver case (INVx1 at every data input) failed
+release 1.1's slow-corner models at ``hresetn``, ``hwrite`` and
+``hwdata[0]`` (up to 9.25 ps optimistic, run views-3) and passed release
+1.2's.

@@ -251,3 +251,47 @@ Cells are instances without fill, taps included where the stage has them.
      - n/a
      - n/a
      - eco-2.rst
+   * - lane-1
+     - 04b01ee (working tree)
+     - pin-by-pin lane path timing on signoff-4's routed and global-route databases, both modes and corners
+     - n/a
+     - n/a
+     - ``shift`` FF at the lane pins: 11.5 to 20.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane-1.rst
+   * - signoff-5, first pass
+     - 1488e4b to 6a3a671
+     - clean-checkout build to GDS with the designed lane paths, full sign-off from a copy of the build (SIGNOFF FAIL on ``shift`` setup)
+     - +16.5 (func SS, sign-off), -4.1 (shift SS)
+     - 0.0 func, 7 ``shift`` endpoints
+     - +4.1 (FF, both modes)
+     - 0
+     - 0 router markers, 0 DRC
+     - 80,140 without fill
+     - 10,658 without taps, macros excluded
+     - signoff-5.rst
+   * - signoff-5
+     - 2b87e85 from placement, d522bc9 for the ECO, 91e422f for the recorded sign-off
+     - clean-checkout ``make signoff`` to GDS, full sign-off (SIGNOFF PASS), own checks, views
+     - +1.2 (func SS, sign-off), +3.8 (shift SS)
+     - 0.0
+     - +4.0 (FF, both modes)
+     - 0
+     - 0 router markers, 0 DRC
+     - 80,143 without fill
+     - 10,659 without taps, macros excluded
+     - signoff-5.rst
+   * - views-3
+     - 91e422f
+     - hand-off views of signoff-5 and the model check with an INVx1 driver
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - views-3.rst

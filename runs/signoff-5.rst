@@ -85,3 +85,157 @@ Two causes were read from this pass:
   gave the lanes spreads 9 ps apart. Started beside the fence's east edge
   level with their flops, the same placement gave 10.8 to 16.2 ps at global
   route in a trial build.
+
+Second pass
+-----------
+
+The checkout moved to 2b87e85 and ``make gds`` rebuilt from placement,
+then to d522bc9, where the ECO stage ran again (the lane clock leaf step).
+
+.. code-block:: text
+
+   cts: lane 3 tap through BUFx8_ASAP7_75t_L, lanes 0 to 2 through BUFx8_ASAP7_75t_SL
+   shift: 74 endpoints with hold violations, 102 hold buffers; 744 hold buffers
+   grt: worst slack max -54.4 (two corners, fitted RC)
+   hold_func_fast: 122 endpoints, 118 hold buffers; hold_shift_fast: 9 endpoints, 8 hold buffers
+   final: 80143 cells, utilization 52.0%, SLVT 1.6%, 870 hold buffers
+   detailed route: 0 violations, 27 min on 14 threads, 31.3 GB peak
+   eco: setup 1.2 ps, hold 3.7 ps, 0 electrical violations before (func)
+   eco: shift setup -13.0 ps, hold 3.7 ps before
+   eco: 13 endpoint flops of failing shift setup paths swapped to SLVT
+   eco: 2 lane clock leaves of failing shift setup paths swapped to LVT
+   eco: 17 swaps in all; shift setup 8.9 ps, hold 3.5 ps after
+
+At 6a3a671's ECO (without the leaf step) a sign-off probe (``--only
+slack``) read ``shift`` setup at -1.8 ps on the same seven lane 3 endpoints;
+the LVT tap had bought 5.8 ps on the clock, and routing had taken 4.6 ps
+back on the ``scan_en`` trunk. With the two leaves in LVT, the probe read
+setup +1.2 ps and hold +4.0 ps, and the lane reports passed at both corners.
+
+Global route against extraction
+-------------------------------
+
+``make lane-reports-grt`` and ``scripts/lane_paths.tcl`` read the
+global-route database on the fitted RC; the same script read the final
+database with its SPEF. Per flop, in ps (lane 3's extracted clock includes
+the ECO's two LVT leaves, about 5 ps, which global route did not have):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - spread, slow, global route
+     - 10.8
+     - 13.8
+     - 13.1
+     - 16.2
+   * - spread, slow, extracted
+     - 12.1
+     - 12.4
+     - 15.0
+     - 16.9
+   * - spread, fast, global route
+     - 7.5
+     - 8.9
+     - 8.3
+     - 10.4
+   * - spread, fast, extracted
+     - 6.2
+     - 6.2
+     - 7.9
+     - 8.3
+   * - insertion, slow, global route
+     - 131.5
+     - 133.0
+     - 132.7
+     - 122.9
+   * - insertion, slow, extracted
+     - 113.8
+     - 114.6
+     - 113.1
+     - 116.2
+   * - ``shift`` hold at the rising-edge flops, fast, global route
+     - 14.8
+     - 25.3
+     - 13.9
+     - 16.6
+   * - ``shift`` hold at the rising-edge flops, fast, extracted
+     - 14.7
+     - 25.2
+     - 19.4
+     - 21.8
+
+The global-route estimate reads lanes 0 to 2's clocks late at the slow
+corner (data minus clock per flop 11 to 15 ps lower at the median), so its
+insertion fails
+the 120 ps target on lanes 0 to 2 while extraction passes; as the
+specification says, only the extracted report decides. The spread moves by
+at most 2 ps between the two. In ``shift`` at the fast corner, extraction
+took at most 3.8 ps of hold from a rising-edge lane flop (lane 1), within
+the 4.7 ps of lane-1.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` at 91e422f:
+
+.. code-block:: text
+
+   SIGNOFF PASS galatea_msr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup_slack func SS +0.00123 ns (u_crc.term_base[2] to u_crc.g_gate[1].last[47]), shift SS +0.003793 ns
+   hold_slack FF +0.004036 ns (both modes)
+   ir_drop 2.05% (VDD), 1.91% (VSS); power 224.09 mW; router and DRC violations 0
+
+``make lane-report-cases`` on the final database: the lane report failed
+on the copy with a buffer added to ``lane2_data[5]``'s path and on the copy
+with ``lane1_port_7`` resized, each on its path check.
+
+Own checks on the same database: reset X, scan flush (8 chains, 12,839
+flops, 5 lockups), scan enable (12,839 SE pins), clock report (skew 55.8 ps,
+insertion 329.0 ps), lane reports at both corners and utilization (52.0%,
+SLVT 1.6% of cells) all PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-4 (release 1.1)
+     - signoff-5
+   * - lane spread, slow corner, lanes 0 to 3
+     - 35.7, 12.2, 34.5, 52.8
+     - 12.1, 12.4, 15.0, 16.9
+   * - lane spread, fast corner
+     - 18.8, 7.0, 17.5, 26.4
+     - 6.2, 6.2, 7.9, 8.3
+   * - lane insertion, slow corner
+     - 113.5, 114.7, 112.5, 110.5
+     - 113.8, 114.6, 113.1, 116.2
+   * - lane insertion, fast corner
+     - 70.8, 71.2, 69.4, 68.5
+     - 71.0, 70.2, 69.9, 70.2
+   * - cells on the lane data paths (port, hold, delay)
+     - 68, 126, 0
+     - 68, 0, 136
+   * - hold buffers
+     - 987
+     - 870
+   * - setup, ``func`` SS / ``shift`` SS
+     - +2.3 / +3.2 ps
+     - +1.2 / +3.8 ps
+   * - hold, FF
+     - +3.9 ps
+     - +4.0 ps
+   * - IR drop, power
+     - 2.05% / 1.91%, 224 mW
+     - 2.05% / 1.91%, 224 mW
+   * - cells without fill, utilization, SLVT
+     - 80,111, 52.0%, 1.6%
+     - 80,143, 52.0%, 1.6%
+
+Not done: the ``func`` setup margin is thinner than release 1.1's (+1.2 ps,
+on a CRC path that the first pass met by 16.5 ps); no timing was traded for
+it.

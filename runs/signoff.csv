@@ -1,15 +1,15 @@
 name,figure,value
 galatea_msr,bench_link_words_per_cycle,0.5555
-galatea_msr,cell_area_um2,10653.6
+galatea_msr,cell_area_um2,10658.5
 galatea_msr,core_area_um2,33032.4
 galatea_msr,die_area_um2,34721.4
 galatea_msr,excepted_endpoints,462
 galatea_msr,exceptions,25
-galatea_msr,hold_slack_ns,0.003906
+galatea_msr,hold_slack_ns,0.004036
 galatea_msr,max_delays_ns,0.8
 galatea_msr,period_ns,0.8888
-galatea_msr,power_mw,224.08
-galatea_msr,setup_slack_ns,0.002264
+galatea_msr,power_mw,224.09
+galatea_msr,setup_slack_ns,0.00123
 galatea_msr,synth_cells,68950
 galatea_msr,timed_endpoints,68431
-galatea_msr,wire_length_um,636494
+galatea_msr,wire_length_um,636522
