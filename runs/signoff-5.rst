@@ -239,3 +239,14 @@ SLVT 1.6% of cells) all PASS.
 Not done: the ``func`` setup margin is thinner than release 1.1's (+1.2 ps,
 on a CRC path that the first pass met by 16.5 ps); no timing was traded for
 it.
+
+Release run
+-----------
+
+``signoff run signoff/galatea_msr.toml --release`` on the same database,
+with the record of the run above:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS galatea_msr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

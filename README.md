@@ -18,65 +18,61 @@ report in `doc/lane_report.rst`.
 
 ## Status
 
-Release 1.1 is the routed block of the clean-checkout run signoff-4. Its
-recorded sign-off gives SIGNOFF PASS (28 checks pass, none open), and the
+Release 1.2 is the routed block of the clean-checkout run signoff-5. Its
+recorded sign-off gives SIGNOFF PASS (28 checks pass, none open), the
 release run on the same database (`signoff run --release`, which allows
 nothing open) gives SIGNOFF PASS with 29 checks, the record check against
-the recorded run among them. Every own check passes but one: the capture
-spread of lane 3 at the slow corner is 52.8 ps against 40 ps (listed below
-and in `signoff/pending`). The design is therefore not yet signed off,
-since that needs every own check to pass as well.
+the recorded run among them, and every own check passes, the lane
+reports at both corners among them. The block is signed off.
 
 The run began in a new checkout beside the locked limits, so that the lock
-check ran, with an empty build folder. It built f7aaa16 to detailed
-routing (the database that rc-1 measured), then 95f2fb2 for global and
-detailed routing, and b95bb84 for the ECO, GDS, the recorded sign-off and
-the release run; each stage kept its database while its inputs' content
-stayed the same. Figures below name the run that made them, and
+check ran, with an empty build folder. A first pass at 1488e4b to 6a3a671
+reached GDS and failed sign-off on one `shift` setup path (-4.1 ps); the
+checkout then moved to 2b87e85 and rebuilt from placement, and the ECO
+stage ran again at d522bc9. Synthesis and the floorplan kept their
+databases, since their inputs' content had not changed. The recorded
+sign-off ran at 91e422f. Figures below name the run that made them, and
 `runs/runs.rst` lists every run.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| link words per core cycle, sustained | at least 0.55 | 0.5555 | signoff-4 (bench) | met |
-| testbench runs, RTL and netlists | all pass | 12 of 12 on RTL and the merges run; gate simulation 24 of 24 | signoff-4 | met |
+| link words per core cycle, sustained | at least 0.55 | 0.5555 | signoff-5 (bench) | met |
+| testbench runs, RTL and netlists | all pass | 12 of 12 on RTL and the merges run; gate simulation 24 of 24 | signoff-5 | met |
 | RTL assertions and latency bound | no failure | 13 of 13 cases, 19 of 21 assertions compiled in | `make assertions`, tests-2 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 with the merges run (16 of 20 by the main bench, which binds at a release) | signoff-4 | met |
-| RTL coverage, lines and branches | 90% each | 98.5%, 98.1% | signoff-4 | met |
-| setup, `func` and `shift`, SS/TT/FF, extracted, 5% OCV | no violation | worst +2.3 ps (`func`, SS) and +3.2 ps (`shift`, SS) | signoff-4 | met |
-| hold, both modes, every corner | no violation | worst +3.9 ps (FF, both modes) | signoff-4 | met |
-| slew, capacitance | Liberty's limits | worst slew 318.3 ps against 320 (SS); capacitance met | signoff-4 | met |
-| static IR drop | 2.5% per rail | 2.05% (VDD), 1.91% (VSS) at 224 mW | signoff-4 | met |
-| DRC, LVS, routing, antennas | clean | clean (antennas: no rules in the kit) | signoff-4 | met |
-| equivalence, RTL match | proved | proved, with `scan_en` at 0 | signoff-4 | met |
-| crossings, structure | every crossing and unused structure listed | all listed, five lockup latches among them | signoff-4 | met |
-| cclk skew, insertion (slow corner) | 80 ps, 350 ps | skew 55.4 ps, insertion 328.8 ps (mean register 286.0 ps) | own clock report, signoff-4's database | met |
-| lclk insertion, capture spread | 120 ps, 40 ps | slow corner: insertion 110.5 to 114.7 ps, spread 12.2 to 35.7 ps in lanes 0 to 2 and 52.8 ps in lane 3, pin slack at least 333.3 ps setup and 57.9 ps hold; fast corner: insertion 68.5 to 71.2 ps, spread 7.0 to 26.4 ps | own lane reports, signoff-4's database | open (lane 3) |
-| scan flush, every chain | each pattern out | 8 of 8 chains, 12,839 flops, 5 lockup latches | own check, signoff-4's database | met |
-| every SE pin on `scan_en` through buffers | proved | 12,839 SE pins, self-test caught 3 of 3 bad netlists | own check, signoff-4's netlist | met |
-| no control output unknown after reset | none | 0 offences (gate netlist, Icarus) | own check, signoff-4's netlist | met |
-| utilization (cells, taps, macros over core) | 53% | 52.0% (band 51% to 55%) | own utilization report, signoff-4 | met |
-| outline | 2:1, die at most 34,722 um2 | 263.52 x 131.76 um, 34,721 um2 | signoff-4 | met |
-| cells | 68,950 to 72,087 at synthesis (four streams) | 68,950 at synthesis, 80,111 in the final block without fill | signoff-4 | met |
-| SLVT share | at most 25% of cells | 1.6% of cells (2.2% of cell area) | own utilization report, signoff-4 | met |
-| hold buffers | fewer than 1,000 | 987 | signoff-4 (flow report) | met |
-| hand-off views | checked, models never optimistic | LEF, GDS and both resolved SDCs pass; the max and min timing models of both corners agree with the derated block within 0.01 ps at every interface (5 ps pessimism allowed); four bad models fail (views-2) | `make check-views` on signoff-4's database, views-2 | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 with the merges run (16 of 20 by the main bench, which binds at a release) | signoff-5 | met |
+| RTL coverage, lines and branches | 90% each | 99.1%, 98.5% | signoff-5 | met |
+| setup, `func` and `shift`, SS/TT/FF, extracted, 5% OCV | no violation | worst +1.2 ps (`func`, SS) and +3.8 ps (`shift`, SS) | signoff-5 | met |
+| hold, both modes, every corner | no violation | worst +4.0 ps (FF, both modes) | signoff-5 | met |
+| slew, capacitance | Liberty's limits | met | signoff-5 | met |
+| static IR drop | 2.5% per rail | 2.05% (VDD), 1.91% (VSS) at 224 mW | signoff-5 | met |
+| DRC, LVS, routing, antennas | clean | clean (antennas: no rules in the kit) | signoff-5 | met |
+| equivalence, RTL match | proved | proved, with `scan_en` at 0 | signoff-5 | met |
+| crossings, structure | every crossing and unused structure listed | all listed, five lockup latches among them | signoff-5 | met |
+| cclk skew, insertion (slow corner) | 80 ps, 350 ps | skew 55.8 ps, insertion 329.0 ps (mean register 286.6 ps) | own clock report, signoff-5's database | met |
+| lclk insertion, capture spread | 120 ps, 40 ps | slow corner: insertion 113.1 to 116.2 ps, spread 12.1, 12.4, 15.0 and 16.9 ps, pin slack at least 345.7 ps setup and 73.9 ps hold; fast corner: insertion 69.9 to 71.0 ps, spread 6.2 to 8.3 ps | own lane reports, signoff-5's database (`doc/lane_report.rst`) | met |
+| lane data paths as designed | port buffer and two delay buffers on each of 68 pins | 68 of 68 in every stage and in both lane reports; `make lane-report-cases` fails an added buffer and a resized port buffer | signoff-5 | met |
+| scan flush, every chain | each pattern out | 8 of 8 chains, 12,839 flops, 5 lockup latches | own check, signoff-5's database | met |
+| every SE pin on `scan_en` through buffers | proved | 12,839 SE pins, self-test caught 3 of 3 bad netlists | own check, signoff-5's netlist | met |
+| no control output unknown after reset | none | 0 offences (gate netlist, Icarus) | own check, signoff-5's netlist | met |
+| utilization (cells, taps, macros over core) | 53% | 52.0% (band 51% to 55%) | own utilization report, signoff-5 | met |
+| outline | 2:1, die at most 34,722 um2 | 263.52 x 131.76 um, 34,721 um2 | signoff-5 | met |
+| cells | 68,950 to 72,087 at synthesis (four streams) | 68,950 at synthesis, 80,143 in the final block without fill | signoff-5 | met |
+| SLVT share | at most 25% of cells | 1.6% of cells (2.2% of cell area) | own utilization report, signoff-5 | met |
+| hold buffers | fewer than 1,000 | 870 (the 136 lane delay buffers are counted apart) | signoff-5 (flow report) | met |
+| hand-off views | checked, models never optimistic | LEF, GDS and both resolved SDCs pass; the max and min timing models of both corners agree with the derated block within 0.01 ps at every interface (5 ps pessimism allowed); with an INVx1 at every data input they read at most 4.1 ps better (bound 5 ps), against 9.3 ps at the AHB pins of release 1.1 | `make check-views` on signoff-5's database, views-3 | met |
 
 Open items:
 
-- Lane 3 capture spread (own lane report, row `lane_spread` in
-  `signoff/pending`): 52.8 ps at the slow corner against 40 ps. The
-  shift-mode hold pass at the fast corner in global routing put a second
-  hold buffer on five of lane 3's data pins, about 20 ps each, which the
-  specification's clock section rules out for lane data pins. Setup and
-  hold at every capture flop still hold by at least 333 ps and 58 ps. The
-  fix is to keep the lane data nets out of the global-route hold passes. It
-  needs the flow rerun from global routing and was not run.
 - The routed ECO that inserts cells and reroutes only the nets it touched
   (eco-2) works on the flow's small test design but did not converge on the
-  block. Release 1.1 needed only flavour swaps after routing.
-- The timing models equal the block only at the budget's boundary (BUFx2
-  driver, 4 fF load); with other drivers they read up to 9.3 ps better at the
-  AHB pins (views-2). The integration notes give the margin.
+  block. Release 1.2 needed only flavour swaps after routing: 13 lane flops
+  and two lane clock leaves for `scan_en` in `shift` (signoff-5).
+- The timing models hold one value per arc, taken with the budget's BUFx2
+  driver. Behind an INVx1 they read up to 4.1 ps better than the block
+  (timestamp inputs, slow corner), because the block's port buffers slow
+  with the input transition; arcs indexed by transition would remove it.
+- Margins are thin: `func` setup +1.2 ps, hold +4.0 ps, `shift` setup
+  +3.8 ps after the ECO's swaps.
 
 RTL freeze holds: an RTL change needs a reason from a report, a review or a
 failing test, named in its commit. No RTL changed since the freeze.
@@ -108,10 +104,16 @@ the SLVT share, the floorplan rules, and the hand-off views.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow's stages, each saving its database in `build/flow/` |
 | `make gpl` | global placement and scan stitching alone (`3_gpl.odb`), which CI checks; `CHECK_STAGE=place` points `check-flow` and `early` at the legalized placement |
 | `make check-reset-x`, `check-scan-flush`, `check-scan-enable` | the four-state reset run, the scan flush, and the proof that every SE pin hangs on `scan_en` through buffers only |
-| `make clock-report`, `lane-reports`, `utilization-report` | the own reports on a database (`ODB=`, `SPEF_SLOW=` a SPEF or `extract`) |
+| `make clock-report`, `lane-reports`, `utilization-report` | the own reports on a database (`ODB=`, `SPEF_SLOW=` a SPEF, `extract` or `grt`) |
+| `make lane-reports-grt`, `lane-report-cases` | the lane reports on the global-route database with the fitted RC; the lane report on two bad databases (a buffer added to a lane path, a port buffer resized), which must fail |
 | `make signoff` | rebuilds the block to GDS, runs the whole sign-off and then every own check (`SIGNOFF_ARGS=--record` records it) |
-| `make views`, `check-views` | the hand-off views in `build/flow/views/` (a max and a min timing model per corner, abstract LEF, GDS, netlist, SPEF, resolved SDCs) and their checks; `check-model-cases` runs the model check on four bad models |
+| `make views`, `check-views` | the hand-off views in `build/flow/views/` (a max and a min timing model per corner, abstract LEF, GDS, netlist, SPEF, resolved SDCs) and their checks, the models with the budget's driver and with an INVx1; `check-model-cases` runs the model check on four bad models |
 | `make lane-report-doc` | writes `doc/lane_report.rst` from the lane reports at both corners |
+
+`scripts/lane_paths.tcl` times each lane data path pin by pin (cells, wire,
+data and clock arrival, setup and hold, in either mode), and
+`scripts/lane_paths_summary.py` compares a global-route reading with an
+extracted one (run records lane-1 and signoff-5).
 
 The global-route stage reads `flow/grt_rc.tcl`, a layer RC fitted to the
 extracted routes of a routed block. `scripts/rc_correlation.py` writes the
@@ -123,14 +125,14 @@ part of the build.
 `make ci` runs its two groups side by side: the flow group (synthesis,
 floorplan, global placement with scan stitching, the floorplan check and
 the early sign-off on that placement) and the cases, bench, mutants,
-coverage, assertion runs and mutant proofs. On a clean clone of e89f7ce
-with an empty HOME, on an otherwise idle machine, `.ci/run` passed in
-35 min 56 s: package install and synthesis 8 min, floorplan 23 s, global
-placement with scan stitching 25 min, then the floorplan check and the early
-sign-off 2.5 min. The RTL group took about 14 min (the mutant proof 10 min)
-inside it. Global placement runs on little more than one core despite its
-eight threads, so the 20-minute aim is not met.
+coverage, assertion runs and mutant proofs. On a clean clone of ab9b5b7
+with an empty HOME, `.ci/run` passed in 17 min 34 s while the clean build
+of signoff-5 ran its clock-tree and global-route stages beside it: global
+placement with scan stitching took 11 minutes, and the mutant proof about
+5 minutes inside the RTL group. On e89f7ce, on an idle machine, it had
+taken 35 min 56 s, 25 minutes of it in global placement; the two runs were
+not repeated to find the cause of the difference.
 `build/` holds everything that is built, and each stage reruns only when
-the content of its inputs changes. Detailed routing takes about an hour on
-14 threads (31 GB) beside other runs, and the full sign-off about 23
+the content of its inputs changes. Detailed routing takes 27 to 60 minutes on
+14 threads (31 GB), depending on what runs beside it, and the full sign-off about 23
 minutes on 8 jobs.
