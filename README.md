@@ -129,7 +129,8 @@ coverage, assertion runs and mutant proofs. On a clean clone of ab9b5b7
 with an empty HOME, `.ci/run` passed in 17 min 34 s while the clean build
 of signoff-5 ran its clock-tree and global-route stages beside it: global
 placement with scan stitching took 11 minutes, and the mutant proof about
-5 minutes inside the RTL group. On e89f7ce, on an idle machine, it had
+5 minutes inside the RTL group. A clean clone of 5dc10ff passed in
+26 min 10 s beside the release sign-off run (global placement 18 minutes). On e89f7ce, on an idle machine, it had
 taken 35 min 56 s, 25 minutes of it in global placement; the two runs were
 not repeated to find the cause of the difference.
 `build/` holds everything that is built, and each stage reruns only when
