@@ -10,8 +10,9 @@ include flow/checks.mk
 include flow/reports.mk
 include flow/views.mk
 include tests/tests.mk
+include eco/eco.mk
 
-.PHONY: lint cases check-cases bench mutants coverage early check-flow ci ci-rtl ci-flow signoff clean
+.PHONY: lint cases check-cases check-cases-eco bench bench-eco mutants coverage early check-flow ci ci-rtl ci-flow signoff signoff-frozen clean
 
 # RTL AND BENCH
 lint:
@@ -29,6 +30,16 @@ check-cases:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(SIGNOFF_JOBS)
+
+# Release 1.3's cases must be what its patched generator writes
+check-cases-eco: eco-src
+	rm -rf $(CASES_BUILD)_eco
+	cd $(ECO_SRC) && $(PYTHON) tests/gen_cases.py --out $(abspath $(CASES_BUILD))_eco
+	diff -r $(ECO_SRC)/tests/cases $(CASES_BUILD)_eco
+
+# Release 1.3's bench on its patched RTL, model and cases
+bench-eco: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_eco -j $(SIGNOFF_JOBS)
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j $(SIGNOFF_JOBS)
@@ -51,25 +62,44 @@ check-flow: $(CHECK_STAGE) check-floorplan
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target SIGNOFF_JOBS=6 ci-rtl ci-flow
 
-ci-rtl: check-cases bench mutants coverage assertions formal
+ci-rtl: check-cases check-cases-eco bench bench-eco mutants coverage assertions formal
 
 ci-flow: check-flow early
 
 # FULL SIGN-OFF
-# Rebuilds the block to GDS, runs every check of the command, then the
-# project's own checks. Each own check runs even when an earlier one failed,
-# and the target fails if any did.
+# Rebuilds the frozen block (release 1.2) and its ECO (release 1.3) to GDS,
+# runs every check of the command on each, then the project's own checks on
+# each database. The frozen block's sign-off runs beside the ECO's build.
+# Each own check runs even when an earlier one failed, and the target fails
+# if any did.
 OWN_CHECKS = check-reset-x check-scan-flush check-scan-enable clock-report lane-reports utilization-report
 
 SIGNOFF_ARGS ?=
 
 signoff: gds
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-frozen signoff-eco
+
+signoff-frozen: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS); \
 	status=$$?; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check NETLIST=$(FLOW_BUILD)/6_final.v \
 			ODB=$(FLOW_BUILD)/6_final.odb SPEF_SLOW=$(FLOW_BUILD)/6_final.spef || status=1; \
 	done; \
+	exit $$status
+
+signoff-eco: eco-synth eco-views
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/eco $(SIGNOFF_ARGS); \
+	status=$$?; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check FLOW_BUILD=$(ECO_FLOW) NETLIST=$(ECO_FLOW)/6_final.v \
+			ODB=$(ECO_FLOW)/6_final.odb SPEF_SLOW=$(ECO_FLOW)/6_final.spef \
+			REPORTS_OWN=$(ECO_BUILD)/reports_own CHECKS=$(ECO_BUILD) || status=1; \
+	done; \
+	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --odb $(ECO_FLOW)/6_final.odb --stage final \
+		--settings $(ECO_FLOW)/floorplan.json || status=1; \
+	$(MAKE) --no-print-directory check-eco-equiv || status=1; \
+	$(MAKE) --no-print-directory eco-check-views || status=1; \
 	exit $$status
 
 clean:

@@ -229,3 +229,81 @@ were found.
      - The fences and their members stay as they are. The port and delay
        buffers belong to no group and are placed beside the fence.
      - CI floorplan check (fence members and area).
+
+Counter clear for release 1.3
+-----------------------------
+
+Release 1.3 adds ``COUNTER_CLEAR`` as a functional ECO on the routed block
+of release 1.2. The plan was reviewed in the same way, with the
+requirements, the locked limits, the released project and the run records
+of the routed ECO, and E1 to E5 were found. The last column names the
+testbench run, run record or sign-off configuration that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The routed ECO has not converged on this block. In eco-2 the first
+       pass over 294 touched nets stayed at 18 markers from the fifth to the
+       sixteenth iteration, 16 of them on new cells' pins under held
+       wiring, and the second pass was stopped at 43. Fresh guides for the
+       touched nets alone stopped the router on the untouched AHB net
+       ``hsize[2]`` (eco-1), and the new decode sits on the AHB inputs.
+     - A scripted second pass with an iteration limit frees the held nets
+       that the router's markers name, and they are counted in
+       ``nets_rerouted``. New cells go on sites whose pins the router can
+       reach. The fallback, named in the plan, destroys every wire, keeps
+       the guides and routes the block again, and the hold repair of E3
+       follows it.
+     - Run record eco-3, with the router's markers by iteration of each
+       pass. The frozen check's figures against their goals in
+       ``signoff/galatea_msr_eco.toml``.
+   * - E2
+     - medium
+     - With the functional clocks a clear written just before ``hresetn``
+       is always carried out, while the interface of release 1.2 stated
+       that ``hresetn`` cancels a waiting core-side access without effect.
+       At other clock ratios the outcome is a race at the core's
+       synchronizer.
+     - The interface states what the block does. A write that the core
+       reaches first is carried out and loses only its response. The
+       correction covers ``STORE_RELEASE`` and ``COMMIT`` as well.
+     - ``resets``: ``hresetn`` during a clear's wait, with the counters
+       read after it.
+   * - E3
+     - medium
+     - The decode loads existing flop outputs (``access_data[2:0]``), so
+       those nets are rerouted whole, and each of them is also its flop's
+       scan link. Hold is +4.0 ps at the fast corner in both modes
+       (signoff-5), and the flow loads only LVT and SLVT, so an LVT cell
+       on such a net has no slower flavour to swap to.
+     - Hold buffers and resizing are allowed on every net the ECO
+       reroutes, the buffers counted in ``cells_added`` and the resized
+       cells in ``cells_resized``. Both modes are timed at both corners
+       after extraction.
+     - The ECO's sign-off timing in ``func`` and ``shift`` at both
+       corners; the before-and-after table of run record eco-3.
+   * - E4
+     - low
+     - ``EVENT_DROPS`` counts a refusal two edges after it is registered.
+       A clear worded as removing everything counted before the write
+       leaves drops refused just before it in the counter.
+     - The rule is stated by the edge at which each counter counts, with
+       each counter's lag from the registered error (Galatea-MSR
+       interface, Counter clear).
+     - The model and the bench's clear cases, against the stated rule.
+   * - E5
+     - low
+     - No committed run overflows the event queue, so a clear of bit 2 is
+       never seen to work and mutants on its term survive.
+     - One existing run gains a stretch that overflows the queue, with
+       ``EVENT_DROPS`` read before and after a clear.
+     - The run that overflows the event queue, ``EVENT_DROPS`` read
+       before and after a clear; mutants on the clear terms.

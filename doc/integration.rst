@@ -111,7 +111,11 @@ ERROR while the core is in reset.
 ``hresetn`` alone resets the AHB domain. It follows AMBA, is released on
 ``hclk`` and is timed as an AHB input. The shadow registers return to their
 reset values, the core keeps its active configuration, and video continues.
-A core-side access that is waiting is cancelled in the core without effect.
+A core-side access that is waiting loses its response. A write that the core
+has already carried out stays done, and with the functional clocks that is
+always the case for a write issued before ``hresetn`` is sampled, so software
+must not count on ``hresetn`` to undo a write (corrected in release 1.3,
+Galatea-MSR interface, Where requests meet).
 
 Port budgets
 ------------

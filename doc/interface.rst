@@ -327,13 +327,21 @@ Register map
      - core
      - 0
      - ``[15:0]`` alignment losses, ``[31:16]`` symbol errors and discarded
-       partial pixels, each saturating
+       partial pixels, each saturating and each cleared by ``COUNTER_CLEAR``
    * - ``0x108``
      - ``EVENT_DROPS``
      - RO
      - core
      - 0
-     - ``[15:0]`` events dropped, saturating
+     - ``[15:0]`` events dropped, saturating, cleared by ``COUNTER_CLEAR``
+   * - ``0x10C``
+     - ``COUNTER_CLEAR``
+     - WO
+     - core
+     - n/a
+     - added in release 1.3; write ``[0]`` = 1: clear ``LINK_ERRORS[15:0]``,
+       ``[1]`` = 1: clear ``LINK_ERRORS[31:16]``, ``[2]`` = 1: clear
+       ``EVENT_DROPS``; see Counter clear
    * - ``0x140 + 16*s``
      - ``CRC01[s]``
      - RO
@@ -371,6 +379,61 @@ Register map
 ``s`` runs from 0 to 3. For a stream at or above ``STREAM_COUNT`` the
 core-side registers read zero and its store window answers ERROR.
 
+Counter clear
+~~~~~~~~~~~~~
+
+``COUNTER_CLEAR`` was added in release 1.3. A write clears the counters
+whose bits are set in ``hwdata[2:0]``. Bits ``[31:3]`` are ignored, and a
+write of zero is a legal write that clears nothing. The per-stream packet
+drop counts (``STORE_PTR[31:16]`` and the count carried in kind-3 events)
+are not cleared.
+
+The write takes the core handshake as a ``STORE_RELEASE`` write does, with
+the same wait bound. It ends OKAY once the core has carried it out, and with
+the two-cycle ERROR response while the core is in reset. A read is answered
+with ERROR by the AHB side at once, without a request to the core, whether
+or not the core is in reset.
+
+The core carries out the write at one ``cclk`` edge, the clearing edge
+``c``, at which it also toggles its acknowledge. At ``c`` each selected
+counter is loaded with the increment that it would have added at ``c``, in
+place of its old value plus that increment. Every count made at ``c`` or
+later is therefore kept, and every count made before ``c`` is removed. Each
+counter counts an error a fixed number of edges after the unit that detects
+it has registered it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - counts
+     - registered at edge ``k`` in
+     - counted at
+     - kept by a clear at ``c``
+   * - ``LINK_ERRORS[15:0]``
+     - alignment losses, 0 or 1 per edge
+     - the aligner's loss pulse
+     - ``k + 1``
+     - registered at ``c - 1`` or later
+   * - ``LINK_ERRORS[31:16]``
+     - symbol errors of one link word, several in one edge, and a
+       discarded partial pixel (0 or 1)
+     - the slot demux's error count and the unpacker's discard flag
+     - ``k + 1``
+     - registered at ``c - 1`` or later
+   * - ``EVENT_DROPS``
+     - events refused by the full queue, 0 to 5 per edge
+     - the event queue's refusal register
+     - ``k + 2``
+     - registered at ``c - 2`` or later
+
+Errors registered earlier are removed. For ``EVENT_DROPS`` this means that
+refusals registered at ``c - 2`` are counted at ``c`` and kept, those of
+``c - 1`` and ``c`` are added at ``c + 1`` and ``c + 2``, and those of
+``c - 3`` and before are cleared. The acknowledge toggled at ``c`` reaches
+the AHB side through a two-flop synchronizer on ``hclk``, so every count
+that the clear keeps is in its counter before the write's OKAY.
+
 Where requests meet
 -------------------
 
@@ -378,7 +441,8 @@ Where requests meet
   The shadow configuration is written only by AHB and read by the core only
   while a commit is being taken, during which the AHB side holds every
   further access with wait states. Counters and status are written only by
-  the core.
+  the core, and a ``COUNTER_CLEAR`` write acts on the counters only through
+  the core access sequence, at a core edge.
 - **Commit against the transport packet start.** A commit that the core
   accepts at core edge ``k`` takes effect at the first word 0 whose slot
   lookup comes after edge ``k``; the word 0 already past that stage keeps the
@@ -399,6 +463,39 @@ Where requests meet
   hold only words written after the change.
 - **Events in the same cycle.** Each goes into the queue; events of one kind
   keep their order, and the order between kinds is free.
+- **Clear against an increment.** An increment that falls on the clearing
+  edge is kept, and the counter holds that increment afterwards.
+  The symbol errors of one link word arrive in one edge and are kept
+  together, with a partial pixel discarded in the same edge.
+- **Clear of a saturated counter.** A counter at ``0xFFFF`` is cleared in
+  the same way, and it saturates again if it counts that far.
+- **Clear against a waiting access.** The slave takes one access at a time.
+  An access that follows a clear is held with ``hreadyout`` low until the
+  clear has been answered, and a read of a cleared counter after the OKAY
+  returns what was counted from the clearing edge on.
+- **Clear against core reset.** ``rst_n`` clears all three counters by
+  itself. A ``COUNTER_CLEAR`` write while the core is in reset, or one that
+  is waiting when ``rst_n`` is asserted, ends with ERROR.
+- **Clear against AHB reset.** ``hresetn`` alone leaves the counters as
+  they are. A clear caught by ``hresetn`` follows the next rule.
 - **Reset during a waiting access.** ``rst_n`` during a core-side access
-  ends it with ERROR. ``hresetn`` during a core-side access cancels it in the
-  core without effect.
+  ends it with ERROR. ``hresetn`` during a core-side access ends it on the
+  AHB side, and its response is lost. In the core the outcome depends on
+  what comes first. A write that the core carries out before the AHB reset
+  state has passed its two-flop synchronizer takes effect. A request that
+  is still waiting when that state arrives is cancelled without effect, and
+  a read has no effect in either case.
+
+  With the functional clocks, a write whose request the AHB side issues at
+  an ``hclk`` edge before the one that samples ``hresetn`` low is always
+  carried out. The core carries it out at most four core cycles (about
+  3.6 ns) after the request toggle changes. The AHB reset state changes one
+  ``hclk`` cycle (4 ns) after the toggle and cannot stop the core access
+  sequence sooner than two core cycles after that. At other clock ratios
+  either outcome can occur.
+
+  This holds for ``COUNTER_CLEAR``, ``STORE_RELEASE`` and ``COMMIT`` alike.
+  The rule is a correction in release 1.3. The interface of earlier
+  releases stated that ``hresetn`` cancels a core-side access in the core
+  without effect, which is not what the block does for a write that the
+  core has already reached.

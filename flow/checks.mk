@@ -7,7 +7,7 @@ CHECKS  ?= build
 # RESET AND SCAN CHECKS
 # The reset check runs on a netlist because Icarus cannot read the RTL
 check-reset-x:
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_reset_x.py --netlist $(NETLIST) --build build/reset_x
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_reset_x.py --netlist $(NETLIST) --build $(CHECKS)/reset_x
 
 check-scan-flush:
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/scan_flush.py --odb $(ODB) --build $(CHECKS)/scan_flush

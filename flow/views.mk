@@ -9,13 +9,17 @@ LANE_RUN      ?= $(notdir $(FLOW_BUILD))
 
 VIEW_ENV = $(STAGE_ENV) VIEW_DIR=$(VIEW_DIR) FUNC_SCAN_SDC=$(FUNC_SCAN_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
-.PHONY: views timing-models check-views check-models check-model-cases lane-reports lane-reports-grt lane-report-cases lane-report-doc
+.PHONY: views view-files timing-models timing-model-files check-views check-models check-model-cases lane-reports lane-reports-grt lane-report-cases lane-report-doc
 
 # HAND-OFF VIEWS
 # One session a view: the timing model of each corner, then the resolved SDC
 # of each mode. The kit's extraction rules hold one corner, so one SPEF
 # serves both timing corners.
-views: gds timing-models
+views: gds
+	$(MAKE) --no-print-directory view-files
+
+# The views of a routed database already in FLOW_BUILD, with no flow stage
+view-files: timing-model-files
 	@mkdir -p $(VIEW_DIR) $(FLOW_LOGS)
 	for view in func shift; do \
 		$(VIEW_ENV) VIEW=$$view $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) \
@@ -28,6 +32,9 @@ views: gds timing-models
 # Each corner's session measures the arcs, and two Liberty files are written
 # from them: the late arcs, read with -max, and the early ones, read with -min
 timing-models: final
+	$(MAKE) --no-print-directory timing-model-files
+
+timing-model-files:
 	@mkdir -p $(VIEW_DIR) $(FLOW_LOGS)
 	for corner in slow fast; do \
 		$(VIEW_ENV) VIEW=$$corner $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) \
