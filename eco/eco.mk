@@ -12,9 +12,9 @@ ECO_ENV = FLOW_BUILD=$(ECO_FLOW) ECO_BUILD=$(ECO_FLOW) ECO_START=$(FLOW_BUILD)/6
 ECO_RUN = $(ECO_ENV) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
 
 ECO_SRC_INPUTS   = $(ECO_PATCHES) $(shell find $(ECO_SOURCES) -type f | sort)
-ECO_LOGIC_INPUTS = $(STAMPS)/gds.sha eco/logic.tcl eco/counter_clear.tcl flow/load.tcl flow/clock.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC)
-ECO_ROUTE_INPUTS = $(STAMPS)/eco_logic.sha eco/route.tcl flow/load.tcl
-ECO_FINAL_INPUTS = $(STAMPS)/eco_route.sha eco/timing.tcl flow/load.tcl flow/clock.tcl flow/extract.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC)
+ECO_LOGIC_INPUTS = $(STAMPS)/final.sha eco/logic.tcl eco/counter_clear.tcl flow/load.tcl flow/clock.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC)
+ECO_ROUTE_INPUTS = $(STAMPS)/eco_logic.sha eco/route.sh eco/route.tcl eco/route_free_pins.txt flow/load.tcl
+ECO_FINAL_INPUTS = $(STAMPS)/eco_route.sha eco/final.tcl eco/timing.tcl flow/load.tcl flow/clock.tcl flow/extract.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC)
 ECO_GDS_INPUTS   = $(STAMPS)/eco_final.sha flow/config.mk
 
 .PHONY: eco-src eco-synth eco eco-route eco-final eco-gds eco-views eco-check-views check-eco-equiv signoff-frozen signoff-eco
@@ -37,26 +37,27 @@ eco-synth: eco-src synth
 		--out $(ECO_SYNTH)/1_synth_named.v
 
 # LOGIC CHANGE AND ROUTING
-eco: gds
+eco: final
 	$(call stage,eco_logic,$(ECO_LOGIC_INPUTS),$(ECO_FLOW)/7_1_logic.odb,\
 		mkdir -p $(ECO_FLOW)/logs && \
 		$(ECO_RUN) -log $(ECO_FLOW)/logs/7_1_logic.log eco/logic.tcl)
 
-# The first pass routes the touched nets with every other wire in place. If
-# it ends with markers, the second frees the nets named in them, and if that
-# too ends with markers, every wire is removed and the block routed again
-# along its guides. Each pass stops after a fixed number of iterations.
+# The first pass routes the touched nets with every other wire in place,
+# and starts again with a net freed when a pin has no access point. If it
+# ends with markers, the second pass frees the nets named in them, and if
+# that too ends with markers, every wire is removed and the block routed
+# again along its guides (eco/route.sh). Each pass stops after a fixed
+# number of iterations.
 eco-route: eco
 	$(call stage,eco_route,$(ECO_ROUTE_INPUTS),$(ECO_FLOW)/7_2_route.odb,\
-		rm -f $(ECO_FLOW)/7_2_route.odb && \
-		for pass in first free fallback; do \
-			ECO_PASS=$$pass $(ECO_RUN) -log $(ECO_FLOW)/logs/7_2_route_$$pass.log eco/route.tcl || exit 1; \
-			test -f $(ECO_FLOW)/7_2_route.odb && break; \
-		done && test -f $(ECO_FLOW)/7_2_route.odb)
+		eco/route.sh $(ECO_FLOW) env $(ECO_ENV) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS))
 
+# Final database and SPEF under the flow's names, then each mode timed
 eco-final: eco-route
 	$(call stage,eco_final,$(ECO_FINAL_INPUTS),$(ECO_FLOW)/6_final.odb,\
-		$(ECO_RUN) -log $(ECO_FLOW)/logs/7_3_timing.log eco/timing.tcl && \
+		$(ECO_RUN) -log $(ECO_FLOW)/logs/7_3_final.log eco/final.tcl && \
+		ECO_MODE=func $(ECO_RUN) -log $(ECO_FLOW)/logs/7_3_timing_func.log eco/timing.tcl && \
+		ECO_MODE=shift $(ECO_RUN) -log $(ECO_FLOW)/logs/7_3_timing_shift.log eco/timing.tcl && \
 		cp $(FLOW_BUILD)/floorplan.json $(FLOW_BUILD)/scan_chains.txt $(ECO_FLOW)/)
 
 eco-gds: eco-final

@@ -42,22 +42,30 @@ if {$pass eq "free"} {
 }
 
 # A pin that the router finds no access point for stops it (DRT-1231), on
-# nets that the ECO did not touch. Such nets, named in the free list, lose
-# their wires and are routed again whole.
+# nets that the ECO did not touch. The nets of such pins, listed in
+# eco/route_free_pins.txt and in the build's own list, lose their wires and
+# are routed again whole.
 set freed 0
-set free_list $build/7_2_route_free_nets.txt
-if {[file exists $free_list]} {
-    set handle [open $free_list]
-    foreach name [split [string trim [read $handle]] \n] {
-        set net [$block findNet $name]
+foreach list [list eco/route_free_pins.txt $build/7_2_route_free_pins.txt] {
+    if {![file exists $list]} continue
+    set handle [open $list]
+    foreach line [split [read $handle] \n] {
+        set pin [string trim $line]
+        if {$pin eq "" || [string match #* $pin]} continue
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: no instance for the free pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr freed
         }
     }
     close $handle
-    puts "eco: $freed nets of the free list lose their wires"
 }
+puts "eco: $freed nets of pins without access points lose their wires"
 if {$pass eq "free"} {
     foreach name [marker_nets $reports/7_2_route_first_drc.rpt] {
         set net [$block findNet $name]
