@@ -256,12 +256,13 @@ testbench run, run record or sign-off configuration that covers each one.
        wiring, and the second pass was stopped at 43. Fresh guides for the
        touched nets alone stopped the router on the untouched AHB net
        ``hsize[2]`` (eco-1), and the new decode sits on the AHB inputs.
-     - A scripted second pass with an iteration limit frees the held nets
-       that the router's markers name, and they are counted in
-       ``nets_rerouted``. New cells go on sites whose pins the router can
-       reach. The fallback, named in the plan, destroys every wire, keeps
-       the guides and routes the block again, and the hold repair of E3
-       follows it.
+     - The untouched nets keep their wires but are not held, so the router
+       may move a neighbour, which ``nets_rerouted`` counts. A scripted
+       second pass with an iteration limit frees the nets that the first
+       pass's markers name. The fallback destroys every wire, keeps the
+       guides and routes the block again, and the repair of E3 follows it.
+       Pins that the router finds no access point for stop it (DRT-1231),
+       so their nets are freed before the first pass.
      - Run record eco-3, with the router's markers by iteration of each
        pass. The frozen check's figures against their goals in
        ``signoff/galatea_msr_eco.toml``.
@@ -275,8 +276,8 @@ testbench run, run record or sign-off configuration that covers each one.
      - The interface states what the block does. A write that the core
        reaches first is carried out and loses only its response. The
        correction covers ``STORE_RELEASE`` and ``COMMIT`` as well.
-     - ``resets``: ``hresetn`` during a clear's wait, with the counters
-       read after it.
+     - ``fill``: ``hresetn`` during a clear's wait, with the counters read
+       after it.
    * - E3
      - medium
      - The decode loads existing flop outputs (``access_data[2:0]``), so
@@ -305,5 +306,7 @@ testbench run, run record or sign-off configuration that covers each one.
        never seen to work and mutants on its term survive.
      - One existing run gains a stretch that overflows the queue, with
        ``EVENT_DROPS`` read before and after a clear.
-     - The run that overflows the event queue, ``EVENT_DROPS`` read
-       before and after a clear; mutants on the clear terms.
+     - ``frames``: a stretch with four streams of two-word frames, refused
+       packet starts and refused commits overflows the queue, and
+       ``EVENT_DROPS`` reads 7 before a clear and 0 after it. An RTL copy
+       with the drops clear tied off fails the run.

@@ -16,12 +16,15 @@ start = "build/flow/6_final.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 # ECO TARGETS
-# Derived in the ECO's run record: 83 gates for the change and up to 40 hold
-# buffers on rerouted nets; every net whose pins changed, plus the nets that
-# the router frees around them.
+# Cells: the change's 82 gates, and at most one hold buffer on each of the
+# 18 register outputs that the change loads, which are all scan links.
+# Nets: the 168 whose pins change, the nets of the two pins listed without
+# access points, and at most two nets for each of the 754 markers that the
+# router's own check finds on the untouched routed block (eco-2), which the
+# first pass works on as well.
 [[goal]]
 figure = "cells_added"
-max = 123
+max = 100
 
 [[goal]]
 figure = "cells_moved"
@@ -29,7 +32,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 1678
 
 # The merges run, as in the frozen configuration, on the patched bench
 [[extra_bench]]
