@@ -62,7 +62,7 @@ check-flow: $(CHECK_STAGE) check-floorplan
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target SIGNOFF_JOBS=6 ci-rtl ci-flow
 
-ci-rtl: check-cases check-cases-eco bench bench-eco mutants coverage assertions formal
+ci-rtl: check-cases check-cases-eco bench bench-eco mutants coverage assertions assertions-eco formal
 
 ci-flow: check-flow early
 

@@ -13,11 +13,11 @@ ECO_RUN = $(ECO_ENV) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
 
 ECO_SRC_INPUTS   = $(ECO_PATCHES) $(shell find $(ECO_SOURCES) -type f | sort)
 ECO_LOGIC_INPUTS = $(STAMPS)/final.sha eco/logic.tcl eco/counter_clear.tcl flow/load.tcl flow/clock.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC)
-ECO_ROUTE_INPUTS = $(STAMPS)/eco_logic.sha eco/route.sh eco/route.tcl eco/route_free_pins.txt flow/load.tcl
+ECO_ROUTE_INPUTS = $(STAMPS)/eco_logic.sha eco/route.sh eco/route.tcl flow/eco_hold.tcl eco/route_free_pins.txt flow/load.tcl
 ECO_FINAL_INPUTS = $(STAMPS)/eco_route.sha eco/final.tcl eco/timing.tcl flow/load.tcl flow/clock.tcl flow/extract.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC)
 ECO_GDS_INPUTS   = $(STAMPS)/eco_final.sha flow/config.mk
 
-.PHONY: eco-src eco-synth eco eco-route eco-final eco-gds eco-views eco-check-views check-eco-equiv signoff-frozen signoff-eco
+.PHONY: eco-src eco-synth assertions-eco eco eco-route eco-final eco-gds eco-views eco-check-views check-eco-equiv signoff-frozen signoff-eco
 
 # PATCHED SOURCES
 # The RTL, model, bench and cases of release 1.3 are the released files with
@@ -91,3 +91,10 @@ check-eco-equiv:
 		--synth $(ECO_SYNTH)/1_synth_named.v --registers 'u_packet_decoder.g_rs*' \
 		$$(grep -o '^ *DFF[A-Za-z0-9_]* _[0-9]*_' $(FLOW_BUILD)/1_synth.v | awk '{print $$2}') \
 		--liberty $(ECO_LIBERTY)
+
+# Release 1.3's assertion runs: the patched RTL and bench built with
+# --assert, on the patched cases
+assertions-eco: eco-src
+	$(MAKE) --no-print-directory assertions RTL_SOURCES="$(addprefix $(ECO_SRC)/,$(RTL_SOURCES))" \
+		ASSERT_TB="$(ECO_SRC)/tb/galatea_msr_tb.sv $(ECO_SRC)/tb/msr_latency_check.sv" \
+		ASSERT_DIR=$(TESTS_BUILD)/assert_eco CASES_DIR=$(ECO_SRC)/tests/cases

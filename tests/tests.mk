@@ -7,9 +7,10 @@
 # cycle on the sustained run.
 TESTS_BUILD ?= build/tests
 TESTS_JOBS  ?= 4
-ASSERT_DIR  := $(TESTS_BUILD)/assert
-ASSERT_TB   := tb/galatea_msr_tb.sv tb/msr_latency_check.sv
-TEST_CASES  := $(sort $(notdir $(wildcard tests/cases/*)))
+ASSERT_DIR  ?= $(TESTS_BUILD)/assert
+ASSERT_TB   ?= tb/galatea_msr_tb.sv tb/msr_latency_check.sv
+CASES_DIR   ?= tests/cases
+TEST_CASES   = $(sort $(notdir $(wildcard $(CASES_DIR)/*)))
 
 .PHONY: assertions assertions-build assertions-fail
 
@@ -25,11 +26,11 @@ assertions-build: $(ASSERT_DIR)/bench
 
 # A case folder that the bench cannot read fails like any other run.
 assertions: $(ASSERT_DIR)/bench
-	@test -n "$(TEST_CASES)" || { echo "no case folders in tests/cases"; exit 1; }
+	@test -n "$(TEST_CASES)" || { echo "no case folders in $(CASES_DIR)"; exit 1; }
 	@status=0; \
 	for name in $(TEST_CASES); do \
 		log=$(ASSERT_DIR)/$$name.log; \
-		$(ASSERT_DIR)/bench +test=$$name > $$log 2>&1; code=$$?; \
+		$(ASSERT_DIR)/bench +test=$$name +cases=$(CASES_DIR)/ > $$log 2>&1; code=$$?; \
 		if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log \
 			&& ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
 			echo "PASS  $$name"; \
@@ -44,14 +45,14 @@ assertions: $(ASSERT_DIR)/bench
 
 assertions-fail: $(ASSERT_DIR)/bench
 	@log=$(ASSERT_DIR)/fail_scan_en.log; \
-	$(ASSERT_DIR)/bench +test=workload +scan_en_pulse=3000 > $$log 2>&1; \
+	$(ASSERT_DIR)/bench +test=workload +cases=$(CASES_DIR)/ +scan_en_pulse=3000 > $$log 2>&1; \
 	if grep -q '^BENCH FAIL scan_en not low' $$log; then \
 		echo "PASS  scan_en pulse is caught: $$(grep -m 1 '^BENCH FAIL' $$log)"; \
 	else \
 		echo "FAIL  scan_en pulse was not caught, see $$log"; exit 1; \
 	fi
 	@log=$(ASSERT_DIR)/fail_queue_wait.log; \
-	$(ASSERT_DIR)/bench +test=sustain +latency_wait_limit=1 > $$log 2>&1; \
+	$(ASSERT_DIR)/bench +test=sustain +cases=$(CASES_DIR)/ +latency_wait_limit=1 > $$log 2>&1; \
 	if grep -q 'waited 2 cycles in the queue, limit 1' $$log; then \
 		echo "PASS  queue-wait limit of one cycle is caught: $$(grep -m 1 'waited' $$log)"; \
 	else \

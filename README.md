@@ -106,7 +106,11 @@ the SLVT share, the floorplan rules, and the hand-off views.
 | `make check-reset-x`, `check-scan-flush`, `check-scan-enable` | the four-state reset run, the scan flush, and the proof that every SE pin hangs on `scan_en` through buffers only |
 | `make clock-report`, `lane-reports`, `utilization-report` | the own reports on a database (`ODB=`, `SPEF_SLOW=` a SPEF, `extract` or `grt`) |
 | `make lane-reports-grt`, `lane-report-cases` | the lane reports on the global-route database with the fitted RC; the lane report on two bad databases (a buffer added to a lane path, a port buffer resized), which must fail |
-| `make signoff` | rebuilds the block to GDS, runs the whole sign-off and then every own check (`SIGNOFF_ARGS=--record` records it) |
+| `make signoff` | rebuilds release 1.2's block and release 1.3's ECO to GDS, runs the whole sign-off of each (`signoff/galatea_msr.toml`, `signoff/galatea_msr_eco.toml`) and then every own check on each database (`SIGNOFF_ARGS=--record` records them) |
+| `make eco-src`, `eco-synth` | applies `eco/*.patch` to a copy of the RTL, model, bench and cases in `build/eco/src`, and synthesizes the patched RTL |
+| `make eco`, `eco-route`, `eco-final`, `eco-gds`, `eco-views` | the ECO of release 1.3 on release 1.2's routed database: the logic change and its placement, the routing passes, extraction and timing of both modes, GDS and the hand-off views, all in `build/eco/flow/` under the flow's file names |
+| `make bench-eco`, `check-cases-eco`, `assertions-eco` | release 1.3's bench through the command, its cases against its generator, and its assertion runs |
+| `make check-eco-equiv` | the RS decoders' registers of the ECO's layout and of the patched RTL's synthesis compared by BDD, after a self-test on a changed gate |
 | `make views`, `check-views` | the hand-off views in `build/flow/views/` (a max and a min timing model per corner, abstract LEF, GDS, netlist, SPEF, resolved SDCs) and their checks, the models with the budget's driver and with an INVx1; `check-model-cases` runs the model check on four bad models |
 | `make lane-report-doc` | writes `doc/lane_report.rst` from the lane reports at both corners |
 
