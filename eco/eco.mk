@@ -13,7 +13,7 @@ ECO_RUN = $(ECO_ENV) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
 
 ECO_SRC_INPUTS   = $(ECO_PATCHES) $(shell find $(ECO_SOURCES) -type f | sort)
 ECO_LOGIC_INPUTS = $(STAMPS)/final.sha eco/logic.tcl eco/counter_clear.tcl flow/load.tcl flow/clock.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC)
-ECO_ROUTE_INPUTS = $(STAMPS)/eco_logic.sha eco/route.sh eco/route.tcl flow/eco_hold.tcl eco/route_free_pins.txt flow/load.tcl
+ECO_ROUTE_INPUTS = $(STAMPS)/eco_logic.sha eco/eco.mk eco/route.sh eco/route.tcl eco/route_free_pins.txt flow/load.tcl
 ECO_FINAL_INPUTS = $(STAMPS)/eco_route.sha eco/final.tcl eco/timing.tcl flow/load.tcl flow/clock.tcl flow/extract.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC)
 ECO_GDS_INPUTS   = $(STAMPS)/eco_final.sha flow/config.mk
 
@@ -42,15 +42,24 @@ eco: final
 		mkdir -p $(ECO_FLOW)/logs && \
 		$(ECO_RUN) -log $(ECO_FLOW)/logs/7_1_logic.log eco/logic.tcl)
 
-# The first pass routes the touched nets with every other wire in place,
-# and starts again with a net freed when a pin has no access point. If it
-# ends with markers, the second pass frees the nets named in them, and if
-# that too ends with markers, every wire is removed and the block routed
-# again along its guides (eco/route.sh). Each pass stops after a fixed
-# number of iterations.
+# ROUTING PASSES
+# first: the touched nets are routed with every other wire in place, and the
+# pass starts again with a net freed when a pin has no access point. free:
+# the nets named in the first pass's markers are freed as well. fallback:
+# every wire is removed and the block routed again along its guides. Each
+# pass stops after a fixed number of iterations (eco/route.sh).
+# On release 1.2's block the first pass stopped four times on pins without
+# access points, on nets far from the change that the router had taken up
+# over its own markers on the untouched clock nets, and holding the clock
+# nets gave it 1,362 end-of-line markers instead (run eco-3). Release 1.3
+# is therefore routed by the fallback, with the frozen route's thread count.
+ECO_ROUTE_PASSES  ?= fallback
+ECO_ROUTE_THREADS ?= $(ROUTE_THREADS)
+
 eco-route: eco
 	$(call stage,eco_route,$(ECO_ROUTE_INPUTS),$(ECO_FLOW)/7_2_route.odb,\
-		eco/route.sh $(ECO_FLOW) env $(ECO_ENV) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS))
+		ECO_ROUTE_PASSES="$(ECO_ROUTE_PASSES)" eco/route.sh $(ECO_FLOW) \
+			env $(ECO_ENV) $(OPENROAD) -exit -no_init -threads $(ECO_ROUTE_THREADS))
 
 # Final database and SPEF under the flow's names, then each mode timed
 eco-final: eco-route

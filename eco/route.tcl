@@ -1,5 +1,4 @@
 source flow/load.tcl
-source flow/eco_hold.tcl
 
 set build $::env(ECO_BUILD)
 set reports $build/reports
@@ -86,36 +85,10 @@ if {$pass eq "free"} {
     puts "eco: every wire removed, $freed nets"
 }
 
-# CLOCK NETS HELD
-# The router's own check flags the routed clock nets against the supply
-# rails (171 of the 227 markers after the first iteration of the first
-# trial), which sign-off's deck does not, and it then reroutes the clock
-# tree and its neighbours over the whole die. In the first two passes every
-# clock net is held as special wiring (flow/eco_hold.tcl) and returns with
-# its own wire.
-set held {}
-if {$pass ne "fallback"} {
-    set clocks {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            dict set clocks [$net getName] 1
-        }
-    }
-    set others {}
-    foreach net [$block getNets] {
-        if {![dict exists $clocks [$net getName]]} {
-            dict set others [$net getName] 1
-        }
-    }
-    set held [hold_nets $block $others]
-}
-
 # DETAILED ROUTE
 set markers $reports/7_2_route_${pass}_drc.rpt
 detailed_route -output_drc $markers -droute_end_iter [dict get $limits $pass] \
     -drc_report_iter_step 1 -verbose 1
-
-release_nets $block $held
 
 set unrouted 0
 foreach net [$block getNets] {
