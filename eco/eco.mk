@@ -13,8 +13,8 @@ ECO_RUN = $(ECO_ENV) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
 
 ECO_SRC_INPUTS   = $(ECO_PATCHES) $(shell find $(ECO_SOURCES) -type f | sort)
 ECO_LOGIC_INPUTS = $(STAMPS)/final.sha eco/logic.tcl eco/counter_clear.tcl flow/load.tcl flow/clock.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC)
-ECO_ROUTE_INPUTS = $(STAMPS)/eco_logic.sha eco/eco.mk eco/route.sh eco/route.tcl eco/route_free_pins.txt flow/load.tcl
-ECO_FINAL_INPUTS = $(STAMPS)/eco_route.sha eco/final.tcl eco/timing.tcl flow/load.tcl flow/clock.tcl flow/extract.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC)
+ECO_ROUTE_INPUTS = $(STAMPS)/eco_logic.sha eco/route.sh eco/route.tcl eco/route_free_pins.txt flow/load.tcl
+ECO_FINAL_INPUTS = $(STAMPS)/eco_route.sha eco/timing.tcl flow/load.tcl flow/clock.tcl flow/extract.tcl flow/eco.tcl flow/eco_swaps.tcl flow/eco_shift.tcl flow/eco_apply.tcl flow/final.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC)
 ECO_GDS_INPUTS   = $(STAMPS)/eco_final.sha flow/config.mk
 
 .PHONY: eco-src eco-synth assertions-eco eco eco-route eco-final eco-gds eco-views eco-check-views check-eco-equiv signoff-frozen signoff-eco
@@ -43,17 +43,9 @@ eco: final
 		$(ECO_RUN) -log $(ECO_FLOW)/logs/7_1_logic.log eco/logic.tcl)
 
 # ROUTING PASSES
-# first: the touched nets are routed with every other wire in place, and the
-# pass starts again with a net freed when a pin has no access point. free:
-# the nets named in the first pass's markers are freed as well. fallback:
-# every wire is removed and the block routed again along its guides. Each
-# pass stops after a fixed number of iterations (eco/route.sh).
-# On release 1.2's block the first pass stopped four times on pins without
-# access points, on nets far from the change that the router had taken up
-# over its own markers on the untouched clock nets, and holding the clock
-# nets gave it 1,362 end-of-line markers instead (run eco-3). Release 1.3
-# is therefore routed by the fallback, with the frozen route's thread count.
-ECO_ROUTE_PASSES  ?= fallback
+# eco/route.sh runs the passes named in ECO_ROUTE_PASSES, by default the
+# fallback alone, at the frozen route's thread count.
+ECO_ROUTE_PASSES  ?=
 ECO_ROUTE_THREADS ?= $(ROUTE_THREADS)
 
 eco-route: eco
@@ -61,10 +53,17 @@ eco-route: eco
 		ECO_ROUTE_PASSES="$(ECO_ROUTE_PASSES)" eco/route.sh $(ECO_FLOW) \
 			env $(ECO_ENV) $(OPENROAD) -exit -no_init -threads $(ECO_ROUTE_THREADS))
 
-# Final database and SPEF under the flow's names, then each mode timed
+# The frozen flow's post-route stage on the ECO's routed database: flavour
+# swaps for setup, slew and shift setup decided on extracted parasitics,
+# then the final database and SPEF under the flow's names. Each mode is then
+# timed at both corners.
 eco-final: eco-route
 	$(call stage,eco_final,$(ECO_FINAL_INPUTS),$(ECO_FLOW)/6_final.odb,\
-		$(ECO_RUN) -log $(ECO_FLOW)/logs/7_3_final.log eco/final.tcl && \
+		cp $(ECO_FLOW)/7_2_route.odb $(ECO_FLOW)/5_route.odb && \
+		$(ECO_RUN) -log $(ECO_FLOW)/logs/6_1_eco.log flow/eco.tcl && \
+		$(ECO_RUN) -log $(ECO_FLOW)/logs/6_1_eco_shift.log flow/eco_shift.tcl && \
+		$(ECO_RUN) -log $(ECO_FLOW)/logs/6_1_eco_apply.log flow/eco_apply.tcl && \
+		$(ECO_RUN) -log $(ECO_FLOW)/logs/6_2_final.log flow/final.tcl && \
 		ECO_MODE=func $(ECO_RUN) -log $(ECO_FLOW)/logs/7_3_timing_func.log eco/timing.tcl && \
 		ECO_MODE=shift $(ECO_RUN) -log $(ECO_FLOW)/logs/7_3_timing_shift.log eco/timing.tcl && \
 		cp $(FLOW_BUILD)/floorplan.json $(FLOW_BUILD)/scan_chains.txt $(ECO_FLOW)/)

@@ -5,7 +5,17 @@ build=$1
 shift
 rm -f "$build/7_2_route.odb" "$build/7_2_route_free_pins.txt"
 
-for pass in ${ECO_ROUTE_PASSES:-first free fallback}; do
+# first: the touched nets are routed with every other wire in place, and the
+# pass starts again with a net freed when a pin has no access point. free:
+# the nets named in the first pass's markers are freed as well. fallback:
+# every wire is removed and the block routed again along its guides. Each
+# pass stops after a fixed number of iterations.
+# On release 1.2's block the first pass stopped four times on pins without
+# access points, on nets far from the change that the router had taken up
+# over its own markers on the untouched clock nets, and holding the clock
+# nets gave it 1,362 end-of-line markers instead (run eco-3). Release 1.3
+# is therefore routed by the fallback unless other passes are named.
+for pass in ${ECO_ROUTE_PASSES:-fallback}; do
     case $pass in
     first)
         # A pin without an access point stops the router (DRT-1231). Its
