@@ -12,7 +12,7 @@ include flow/views.mk
 include tests/tests.mk
 include eco/eco.mk
 
-.PHONY: lint cases check-cases check-cases-eco bench bench-eco mutants coverage early check-flow ci ci-rtl ci-flow signoff signoff-frozen clean
+.PHONY: lint cases check-cases check-cases-eco bench bench-eco mutants coverage early check-flow ci ci-rtl ci-flow signoff signoff-frozen signoff-eco eco-handoff clean
 
 # RTL AND BENCH
 lint:
@@ -69,7 +69,8 @@ ci-flow: check-flow early
 # FULL SIGN-OFF
 # Rebuilds the frozen block (release 1.2) and its ECO (release 1.3) to GDS,
 # runs every check of the command on each, then the project's own checks on
-# each database. The frozen block's sign-off runs beside the ECO's build.
+# each database, with release 1.3's views. The frozen block's sign-off runs
+# beside the ECO's build.
 # Each own check runs even when an earlier one failed, and the target fails
 # if any did.
 OWN_CHECKS = check-reset-x check-scan-flush check-scan-enable clock-report lane-reports utilization-report
@@ -77,7 +78,7 @@ OWN_CHECKS = check-reset-x check-scan-flush check-scan-enable clock-report lane-
 SIGNOFF_ARGS ?=
 
 signoff: gds
-	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-frozen signoff-eco
+	$(MAKE) --no-print-directory -j3 --output-sync=target signoff-frozen signoff-eco eco-handoff
 
 signoff-frozen: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS); \
@@ -88,7 +89,7 @@ signoff-frozen: gds
 	done; \
 	exit $$status
 
-signoff-eco: eco-synth eco-views
+signoff-eco: eco-synth eco-gds
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/eco $(SIGNOFF_ARGS); \
 	status=$$?; \
 	for check in $(OWN_CHECKS); do \
@@ -99,8 +100,11 @@ signoff-eco: eco-synth eco-views
 	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --odb $(ECO_FLOW)/6_final.odb --stage final \
 		--settings $(ECO_FLOW)/floorplan.json || status=1; \
 	$(MAKE) --no-print-directory check-eco-equiv || status=1; \
-	$(MAKE) --no-print-directory eco-check-views || status=1; \
 	exit $$status
+
+# Release 1.3's hand-off views and their checks
+eco-handoff: eco-views
+	$(MAKE) --no-print-directory eco-check-views
 
 clean:
 	rm -rf build/*

@@ -17,7 +17,7 @@ ECO_ROUTE_INPUTS = $(STAMPS)/eco_logic.sha eco/route.sh eco/route.tcl eco/route_
 ECO_FINAL_INPUTS = $(STAMPS)/eco_route.sha eco/timing.tcl flow/load.tcl flow/clock.tcl flow/extract.tcl flow/eco.tcl flow/eco_swaps.tcl flow/eco_shift.tcl flow/eco_apply.tcl flow/final.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC)
 ECO_GDS_INPUTS   = $(STAMPS)/eco_final.sha flow/config.mk
 
-.PHONY: eco-src eco-synth assertions-eco eco eco-route eco-final eco-gds eco-views eco-check-views check-eco-equiv signoff-frozen signoff-eco
+.PHONY: eco-src eco-synth assertions-eco eco eco-route eco-final eco-gds eco-views eco-check-views check-eco-equiv
 
 # PATCHED SOURCES
 # The RTL, model, bench and cases of release 1.3 are the released files with
