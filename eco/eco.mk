@@ -72,10 +72,11 @@ eco-gds: eco-final
 	$(call stage,eco_gds,$(ECO_GDS_INPUTS),$(ECO_FLOW)/6_final.gds,\
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-stream FLOW_BUILD=$(ECO_FLOW))
 
-# Streamed by the frozen flow's commands in the ECO's folder
+# Streamed by the frozen flow's commands in the ECO's folder. The ORFS log
+# folder, which synthesis makes in the frozen flow, is made here.
 .PHONY: eco-stream
 eco-stream:
-	mkdir -p $(ORFS_RESULTS)
+	mkdir -p $(ORFS_RESULTS) $(ORFS_WORK)/logs/asap7/galatea_msr/base
 	cp $(FLOW_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
 	$(ORFS_MAKE) do-gds > $(FLOW_LOGS)/6_3_gds.log 2>&1
 	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/6_final.gds
