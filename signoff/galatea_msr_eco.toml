@@ -38,4 +38,4 @@ max = 1678
 [[extra_bench]]
 top = "galatea_msr_tb"
 files = ["build/eco/src/tb/galatea_msr_tb.sv"]
-plusargs = ["+test=merges", "+cases=build/eco/src/tests/cases/"]
+plusargs = ["+test=merges +cases=build/eco/src/tests/cases/"]
