@@ -83,4 +83,135 @@ wiring (the held-nets procedures of eco-2) removed those markers but gave
 The second pass (freeing the nets of the first pass's markers) was never
 reached, since no first pass ended. Release 1.3 is therefore routed by the
 named fallback: every wire removed, every guide kept, the block routed
-again at the frozen route's 14 threads.
+again at the frozen route's 14 threads. It converged like the frozen
+route of signoff-5 (24,864, 3,572, 2,661, 91, 6, 6, 0):
+
+.. code-block:: text
+
+   eco: every wire removed, 75520 nets
+   violations by iteration: 24782, 3637, 2562, 84, 3, 3, 0
+   [INFO DRT-0267] cpu time = 05:55:01, elapsed time = 00:29:13, peak = 30977.87 (MB)
+   eco: fallback pass ends with 0 markers and 0 nets without a wire
+
+Repair after routing
+--------------------
+
+The fallback reroutes every net, so the repair of E3 may work anywhere.
+The frozen flow's post-route stage (``flow/eco.tcl``, ``eco_shift.tcl``,
+``eco_apply.tcl``, ``final.tcl``) ran unchanged on the ECO's routed
+database, with the same margins as in signoff-5. It decides swaps to the
+faster flavour on extracted parasitics and makes them on the routed
+database, which changes no wire. No hold buffer was needed.
+
+.. code-block:: text
+
+   eco: setup -0.7 ps, hold 3.1 ps, 4 electrical violations before
+   eco: round 0, 13 cells on failing setup paths swapped to SLVT
+   eco: round 0, 1 slew drivers swapped to SLVT
+   eco: 14 cells swapped to SLVT; setup 16.4 ps, hold 3.1 ps, 0 electrical violations after
+   eco: shift setup 13.5 ps, hold 3.1 ps before
+   final: 80225 cells, 10843.0 um2 of cells and taps, 6347.5 um2 of macros, utilization 52.0%, SLVT 1.7%, 870 hold buffers
+
+The flow's own timing of the final database, each mode with both corners
+loaded, gave ``func`` setup +16.4 ps and hold +4.4 ps, ``shift`` setup
++13.5 ps and hold +4.4 ps.
+
+Sign-off (signoff-6)
+--------------------
+
+The frozen check compares the ECO's final database with release 1.2's
+routed one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - goal
+     - derivation
+   * - ``cells_added``
+     - 82
+     - at most 100
+     - the change's 82 gates and at most one hold buffer on each of the 18
+       register outputs that the change loads, all scan links
+   * - ``cells_moved``
+     - 0
+     - 0
+     - no existing cell may move
+   * - ``cells_resized``
+     - 14
+     - none set
+     - the post-route flavour swaps
+   * - ``nets_rerouted``
+     - 38,947
+     - at most 1,678
+     - the 168 nets whose pins change, the nets of the listed pins without
+       access points, and two nets for each of the 754 markers that the
+       router's own check finds on the untouched block (eco-2)
+
+Placement, clock tree, ports, pins, pin order and outline show no change.
+``nets_rerouted`` misses its goal because the fallback routed the block;
+the row stands in ``signoff/pending`` with the cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - release 1.2 (signoff-5)
+     - release 1.3 (signoff-6)
+   * - setup ``func`` SS
+     - +1.2 ps
+     - +16.4 ps
+   * - setup ``shift`` SS
+     - +3.8 ps
+     - +7.8 ps
+   * - hold FF, both modes
+     - +4.0 ps
+     - +4.4 ps
+   * - hold SS, both modes
+     - +17.4 ps
+     - +17.7 ps
+   * - IR drop, power
+     - 2.05%, 224.1 mW
+     - 2.05%, 224.1 mW
+   * - DRC, router markers
+     - 0, 0
+     - 0, 0
+
+The equivalence check with the patched RTL's synthesis proves every
+register but 9 of the RS decoders' syndrome registers, which it leaves
+undecided: the new synthesis maps the same exclusive-OR functions into
+other trees, and the check's SAT sweep stops at its conflict limit
+(patience 3 and 10 gave the same). Sixteen of those registers are unnamed
+in both syntheses; ``scripts/eco_synth_names.py`` pairs them in numeric
+order after checking that each pair reads and feeds the same named
+registers, since their numbers shift with the added cells. ``make
+check-eco-equiv`` compares all 246 RS decoder registers of the two netlists
+with BDDs (65,937 nodes, 4 s) and first shows that an exclusive-NOR turned
+into an exclusive-OR is caught.
+
+Review findings
+---------------
+
+- E1: covered above. The first pass did not converge on this block, for a
+  cause other than eco-2's (the router's work on its own markers of the
+  untouched clock nets, not held wiring over new pins); the fallback did.
+- E2: the ``fill`` run asserts ``hresetn`` during a clear's wait and reads
+  the counters cleared afterwards (tests-3).
+- E3: the fallback reroutes every net, the post-route stage swapped 14
+  cells and needed no hold buffer, and both modes pass at every corner.
+- E4: the interface states the rule by the counting edge; the ``formats``
+  run clears at the edge that counts a partial pixel, which is kept.
+- E5: the ``frames`` run overflows the queue and reads ``EVENT_DROPS`` 7
+  before and 0 after a clear; a copy with the drops clear tied off fails.
+
+Not done
+--------
+
+- The second pass (freeing the markers' nets) never ran, since no first
+  pass ended.
+- The first pass's DRT-1231 was not traced inside the router; the four
+  pins (two SI, one SE and the SI of a CRC register) are on nets that the
+  router took up far from the change.
+- Hold buffers on rerouted nets, allowed by E3, were not needed, so that
+  path of the flow is untried.

@@ -295,3 +295,47 @@ Cells are instances without fill, taps included where the stage has them.
      - n/a
      - n/a
      - views-3.rst
+   * - tests-3
+     - db1ebd0 (patches in the working tree)
+     - release 1.3's model, cases and bench on the patched RTL: design, bench, mutants, coverage, faulty copies
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tests-3.rst
+   * - eco-3, trials
+     - db1ebd0 to 512a963
+     - ECO first pass on signoff-5's and signoff-6's routed block: stopped by DRT-1231 in iterations 0 and 2, clock nets held in the last
+     - -30.2 then +3.0 (global-route estimate through the new gates)
+     - n/a
+     - n/a
+     - n/a
+     - 1,247 and 226 markers after iterations 0 and 1; 2,624 and 1,500 with the clock nets held
+     - 80,225 without fill
+     - n/a
+     - eco-3.rst
+   * - eco-3
+     - 1722040
+     - ECO by the fallback route on signoff-6's release 1.2, post-route swaps (14)
+     - +16.4 (func, flow), +13.5 (shift, flow)
+     - 0.0
+     - +4.4 (flow, both modes)
+     - n/a
+     - 0 router markers after 7 iterations
+     - 80,225 without fill
+     - 10,666 without taps, macros excluded
+     - eco-3.rst
+   * - signoff-6
+     - d50f496 for release 1.2, 4b0f2cb for ``make signoff``, 16fa150 for the ECO's recorded sign-off
+     - clean-checkout ``make signoff`` of release 1.2 (SIGNOFF PASS) and release 1.3 (SIGNOFF OPEN: equiv, goals), own checks on both, release 1.3's views
+     - +1.2 and +16.4 (func SS), +3.8 and +7.8 (shift SS)
+     - 0.0
+     - +4.0 and +4.4 (FF, both modes)
+     - 0
+     - 0 router markers, 0 DRC
+     - 80,143 and 80,225 without fill
+     - 10,659 and 10,666 without taps, macros excluded
+     - signoff-6.rst

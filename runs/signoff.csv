@@ -13,3 +13,17 @@ galatea_msr,setup_slack_ns,0.00123
 galatea_msr,synth_cells,68950
 galatea_msr,timed_endpoints,68431
 galatea_msr,wire_length_um,636522
+galatea_msr_eco,bench_link_words_per_cycle,0.5555
+galatea_msr_eco,cell_area_um2,10666.1
+galatea_msr_eco,core_area_um2,33032.4
+galatea_msr_eco,die_area_um2,34721.4
+galatea_msr_eco,excepted_endpoints,462
+galatea_msr_eco,exceptions,25
+galatea_msr_eco,hold_slack_ns,0.004361
+galatea_msr_eco,max_delays_ns,0.8
+galatea_msr_eco,period_ns,0.8888
+galatea_msr_eco,power_mw,224.1
+galatea_msr_eco,setup_slack_ns,0.007847
+galatea_msr_eco,synth_cells,69081
+galatea_msr_eco,timed_endpoints,68431
+galatea_msr_eco,wire_length_um,641868
