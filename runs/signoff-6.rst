@@ -87,8 +87,14 @@ budget's driver and with an INVx1) passed ``make eco-check-views``.
 Release run
 -----------
 
-``signoff run signoff/galatea_msr_eco.toml --release`` on the same database
-gave RELEASE_LINE.
+``signoff run signoff/galatea_msr_eco.toml --release`` on the same database,
+which allows nothing open, failed on the two open items alone:
+
+.. code-block:: text
+
+   ERROR equiv        5 of 6 items passed, 532 s
+   FAIL  goals        4 of 5 items passed, 0 s
+   SIGNOFF FAIL galatea_msr_eco (not signed off): 28 passed; failed: equiv, goals; not applicable: antenna, rebuilt, levels, faults
 
 Not run
 -------

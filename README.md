@@ -18,64 +18,95 @@ report in `doc/lane_report.rst`.
 
 ## Status
 
-Release 1.2 is the routed block of the clean-checkout run signoff-5. Its
-recorded sign-off gives SIGNOFF PASS (28 checks pass, none open), the
-release run on the same database (`signoff run --release`, which allows
-nothing open) gives SIGNOFF PASS with 29 checks, the record check against
-the recorded run among them, and every own check passes, the lane
-reports at both corners among them. The block is signed off.
+Release 1.3 adds `COUNTER_CLEAR` at `0x10C`, a write-only register that
+clears the alignment losses, the symbol errors and the event drops during
+a capture without a reset (`doc/interface.rst`, Counter clear). It is made
+as a functional ECO on release 1.2's routed database, which stays frozen
+and rebuildable: the RTL, model, bench and cases change only through
+`eco/*.patch`, and `eco/` holds the gate change, its placement and routing
+passes. Run signoff-6 rebuilt release 1.2 from a clean checkout with an
+empty build folder (its final netlist equal to signoff-5's) and the ECO on
+it. `make signoff SIGNOFF_ARGS=--record` at 4b0f2cb gave:
 
-The run began in a new checkout beside the locked limits, so that the lock
-check ran, with an empty build folder. A first pass at 1488e4b to 6a3a671
-reached GDS and failed sign-off on one `shift` setup path (-4.1 ps); the
-checkout then moved to 2b87e85 and rebuilt from placement, and the ECO
-stage ran again at d522bc9. Synthesis and the floorplan kept their
-databases, since their inputs' content had not changed. The recorded
-sign-off ran at 91e422f. Figures below name the run that made them, and
-`runs/runs.rst` lists every run.
+- release 1.2 (`signoff/galatea_msr.toml`): SIGNOFF PASS, 28 checks, and
+  every own check passing. The block stays signed off.
+- release 1.3 (`signoff/galatea_msr_eco.toml`): SIGNOFF FAIL in that run,
+  on coverage and mutants as well as the open items below, because the
+  command took the two plusargs of the ECO's merges run as two runs, one of
+  them on release 1.2's cases. With the run's arguments joined (16fa150),
+  the ECO's sign-off on the same database, recorded, gave **SIGNOFF OPEN,
+  27 checks passed, open: equiv, goals**. Every own check passes on the
+  ECO's database, and its hand-off views pass their checks.
+- The two open items stand in `signoff/pending`. The command's equivalence
+  check leaves 9 RS decoder registers undecided, because the patched RTL's
+  synthesis maps their exclusive-OR trees differently (a fault of the
+  command at its SAT limit; `make check-eco-equiv` proves all 246 RS
+  decoder registers equal with BDDs). The routing pass that keeps the
+  untouched wires never ended on this block (DRT-1231 on untouched pins,
+  run eco-3), so the ECO is routed by its fallback and reroutes 38,947 nets
+  against a goal of 1,678.
+- The release run of release 1.3 (`signoff run --release`, which allows
+  nothing open) gives SIGNOFF FAIL with 28 checks passed, the record check
+  among them, and failed on exactly those two items, equiv and goals.
 
-| target | specification | measured | run | state |
+Release 1.3 is therefore not signed off. Release 1.2, run signoff-5 and
+again signoff-6, is the signed-off block, and the README's figures for it
+stand in the first measured column.
+
+| target | specification | release 1.2 (signoff-5, again in signoff-6) | release 1.3 (signoff-6) | state |
 | --- | --- | --- | --- | --- |
-| link words per core cycle, sustained | at least 0.55 | 0.5555 | signoff-5 (bench) | met |
-| testbench runs, RTL and netlists | all pass | 12 of 12 on RTL and the merges run; gate simulation 24 of 24 | signoff-5 | met |
-| RTL assertions and latency bound | no failure | 13 of 13 cases, 19 of 21 assertions compiled in | `make assertions`, tests-2 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 with the merges run (16 of 20 by the main bench, which binds at a release) | signoff-5 | met |
-| RTL coverage, lines and branches | 90% each | 99.1%, 98.5% | signoff-5 | met |
-| setup, `func` and `shift`, SS/TT/FF, extracted, 5% OCV | no violation | worst +1.2 ps (`func`, SS) and +3.8 ps (`shift`, SS) | signoff-5 | met |
-| hold, both modes, every corner | no violation | worst +4.0 ps (FF, both modes) | signoff-5 | met |
-| slew, capacitance | Liberty's limits | met | signoff-5 | met |
-| static IR drop | 2.5% per rail | 2.05% (VDD), 1.91% (VSS) at 224 mW | signoff-5 | met |
-| DRC, LVS, routing, antennas | clean | clean (antennas: no rules in the kit) | signoff-5 | met |
-| equivalence, RTL match | proved | proved, with `scan_en` at 0 | signoff-5 | met |
-| crossings, structure | every crossing and unused structure listed | all listed, five lockup latches among them | signoff-5 | met |
-| cclk skew, insertion (slow corner) | 80 ps, 350 ps | skew 55.8 ps, insertion 329.0 ps (mean register 286.6 ps) | own clock report, signoff-5's database | met |
-| lclk insertion, capture spread | 120 ps, 40 ps | slow corner: insertion 113.1 to 116.2 ps, spread 12.1, 12.4, 15.0 and 16.9 ps, pin slack at least 345.7 ps setup and 73.9 ps hold; fast corner: insertion 69.9 to 71.0 ps, spread 6.2 to 8.3 ps | own lane reports, signoff-5's database (`doc/lane_report.rst`) | met |
-| lane data paths as designed | port buffer and two delay buffers on each of 68 pins | 68 of 68 in every stage and in both lane reports; `make lane-report-cases` fails an added buffer and a resized port buffer | signoff-5 | met |
-| scan flush, every chain | each pattern out | 8 of 8 chains, 12,839 flops, 5 lockup latches | own check, signoff-5's database | met |
-| every SE pin on `scan_en` through buffers | proved | 12,839 SE pins, self-test caught 3 of 3 bad netlists | own check, signoff-5's netlist | met |
-| no control output unknown after reset | none | 0 offences (gate netlist, Icarus) | own check, signoff-5's netlist | met |
-| utilization (cells, taps, macros over core) | 53% | 52.0% (band 51% to 55%) | own utilization report, signoff-5 | met |
-| outline | 2:1, die at most 34,722 um2 | 263.52 x 131.76 um, 34,721 um2 | signoff-5 | met |
-| cells | 68,950 to 72,087 at synthesis (four streams) | 68,950 at synthesis, 80,143 in the final block without fill | signoff-5 | met |
-| SLVT share | at most 25% of cells | 1.6% of cells (2.2% of cell area) | own utilization report, signoff-5 | met |
-| hold buffers | fewer than 1,000 | 870 (the 136 lane delay buffers are counted apart) | signoff-5 (flow report) | met |
-| hand-off views | checked, models never optimistic | LEF, GDS and both resolved SDCs pass; the max and min timing models of both corners agree with the derated block within 0.01 ps at every interface (5 ps pessimism allowed); with an INVx1 at every data input they read at most 4.1 ps better (bound 5 ps), against 9.3 ps at the AHB pins of release 1.1 | `make check-views` on signoff-5's database, views-3 | met |
+| link words per core cycle, sustained | at least 0.55 | 0.5555 | 0.5555 | met |
+| testbench runs, RTL and netlists | all pass | 12 of 12 on RTL and the merges run; gate simulation 24 of 24 | 12 of 12 and merges on the patched RTL, bench and cases; gate simulation 24 of 24 | met |
+| RTL assertions and latency bound | no failure | 13 of 13 cases (`make assertions`, tests-2) | 13 of 13 cases (`make assertions-eco`) | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 with the merges run (16 of 20 by the main bench) | 29 of 30 (96.7% by the main bench), 17 of 20 in control; no mutant of the draw falls in the new logic, whose faulty copies the bench fails (tests-3) | met |
+| RTL coverage, lines and branches | 90% each | 99.1%, 98.5% | 99.3%, 98.7% | met |
+| setup, `func` and `shift`, SS/TT/FF, extracted, 5% OCV | no violation | worst +1.2 ps (`func`, SS), +3.8 ps (`shift`, SS) | worst +16.4 ps (`func`, SS), +7.8 ps (`shift`, SS) | met |
+| hold, both modes, every corner | no violation | worst +4.0 ps (FF, both modes) | worst +4.4 ps (FF, both modes) | met |
+| slew, capacitance | Liberty's limits | met | met | met |
+| static IR drop | 2.5% per rail | 2.05% (VDD), 1.91% (VSS) at 224 mW | 2.05% (VDD), 1.91% (VSS) at 224.1 mW | met |
+| DRC, LVS, routing, antennas | clean | clean (antennas: no rules in the kit) | clean | met |
+| equivalence, RTL match | proved | proved, with `scan_en` at 0 | RTL match proved; equivalence with the patched RTL's synthesis proves every register but 9 RS syndrome registers, left undecided by the command and proved by `make check-eco-equiv` (246 of 246 RS registers, BDD) | open (tool) |
+| crossings, structure | every crossing and unused structure listed | all listed, five lockup latches among them | all listed | met |
+| frozen layout (ECO) | placement, clock tree, ports, pins, pin order, outline unchanged | n/a | 0 changes in each; 82 cells added (goal 100), 0 moved (goal 0), 14 resized, 0 removed | met |
+| nets rerouted (ECO) | at most 1,678 | n/a | 38,947, the ECO routed by its fallback (eco-3) | missed |
+| cclk skew, insertion (slow corner) | 80 ps, 350 ps | skew 55.8 ps, insertion 329.0 ps | skew 56.2 ps, insertion 329.4 ps | met |
+| lclk insertion, capture spread | 120 ps, 40 ps | slow: insertion 113.1 to 116.2 ps, spread 12.1, 12.4, 15.0, 16.9 ps; fast: spread 6.2 to 8.3 ps (`doc/lane_report.rst`) | slow: insertion 113.0 to 116.2 ps, spread 13.2, 12.3, 14.8, 17.0 ps, pin slack at least 345.6 ps setup and 74.0 ps hold; fast: spread 6.1 to 8.3 ps | met |
+| lane data paths as designed | port buffer and two delay buffers on each of 68 pins | 68 of 68 in every stage and both lane reports | 68 of 68 in every ECO session and both lane reports | met |
+| scan flush, every chain | each pattern out | 8 of 8 chains, 12,839 flops, 5 lockup latches | 8 of 8 chains, 12,839 flops, 5 lockup latches | met |
+| every SE pin on `scan_en` through buffers | proved | 12,839 SE pins, self-test caught 3 of 3 bad netlists | 12,839 SE pins, self-test caught 3 of 3 | met |
+| no control output unknown after reset | none | 0 offences (gate netlist, Icarus) | 0 offences | met |
+| utilization (cells, taps, macros over core) | 53% | 52.0% (band 51% to 55%) | 52.0% | met |
+| outline | 2:1, die at most 34,722 um2 | 263.52 x 131.76 um, 34,721 um2 | unchanged | met |
+| cells | 68,950 to 72,087 at synthesis (four streams) | 68,950 at synthesis, 80,143 in the final block without fill | 69,081 in the patched RTL's synthesis, 80,225 in the final block | met |
+| SLVT share | at most 25% of cells | 1.6% of cells | 1.7% of cells (1,374) | met |
+| hold buffers | fewer than 1,000 | 870 (the 136 lane delay buffers apart) | 870 | met |
+| hand-off views | checked, models never optimistic | LEF, GDS, both SDCs and the four model checks pass (views-3) | LEF, GDS, both SDCs and the four model checks pass (`make eco-check-views`) | met |
 
 Open items:
 
-- The routed ECO that inserts cells and reroutes only the nets it touched
-  (eco-2) works on the flow's small test design but did not converge on the
-  block. Release 1.2 needed only flavour swaps after routing: 13 lane flops
-  and two lane clock leaves for `scan_en` in `shift` (signoff-5).
+- Release 1.3's equivalence with the patched RTL's synthesis: 9 registers
+  of the RS decoders stay undecided in the command's check (its SAT limit,
+  patience 3 and 10 alike), since the new synthesis maps the syndrome
+  exclusive-OR trees into other trees. `make check-eco-equiv` proves all
+  246 RS decoder registers of the two netlists equal with BDDs and fails a
+  changed gate; the RTL match, which compares with the RTL itself, passes.
+- Release 1.3's nets rerouted: 38,947 against 1,678. The first routing pass
+  keeps every untouched wire, but the router's own check flags the routed
+  clock nets against the rails, reroutes over the whole die and stopped
+  four times on pins without access points (DRT-1231), far from the change.
+  Holding the clock nets gave 1,362 end-of-line markers, and eco-2's held
+  nets stalled at 18. The ECO is routed by its fallback (eco-3).
 - The timing models hold one value per arc, taken with the budget's BUFx2
   driver. Behind an INVx1 they read up to 4.1 ps better than the block
   (timestamp inputs, slow corner), because the block's port buffers slow
   with the input transition; arcs indexed by transition would remove it.
-- Margins are thin: `func` setup +1.2 ps, hold +4.0 ps, `shift` setup
-  +3.8 ps after the ECO's swaps.
+- Margins are thin: hold +4.0 ps (release 1.2) and +4.4 ps (release 1.3),
+  `func` setup +1.2 ps in release 1.2.
 
 RTL freeze holds: an RTL change needs a reason from a report, a review or a
-failing test, named in its commit. No RTL changed since the freeze.
+failing test, named in its commit. The RTL in `rtl/` is release 1.2's; the
+counter clear of release 1.3 is `eco/rtl.patch`, asked for as a functional
+ECO.
 
 ## Tools
 
@@ -84,9 +115,12 @@ its sign-off; only `SIGNOFF PASS` from it counts as signed off. It also uses
 Verilator 5, Icarus Verilog 13 (the reset and scan simulations), Yosys with
 `read_slang` and ABC (the mutant proofs), OpenROAD and OpenSTA,
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, KLayout and
-Python 3 with NumPy (the estimate fit). No item stands open as a fault of
-the command itself. The project's own checks cover what the command does
-not measure: the scan flush through every chain and lockup, the proof that
+Python 3 with NumPy (the estimate fit). One item stands open as a fault of
+the command itself: its equivalence check leaves 9 RS decoder registers of
+release 1.3 undecided at its SAT limit (`signoff/pending`), and
+`make check-eco-equiv`, a BDD comparison of the RS decoders' registers in
+the two netlists with a self-test on a changed gate, stands in for it. The
+project's own checks cover what the command does not measure: the scan flush through every chain and lockup, the proof that
 every SE pin hangs on `scan_en` through buffers only, the four-state reset
 run, cclk skew and insertion, the per-lane capture window, utilization and
 the SLVT share, the floorplan rules, and the hand-off views.
