@@ -11,6 +11,7 @@ include flow/reports.mk
 include flow/views.mk
 include tests/tests.mk
 include eco/eco.mk
+include grade/grade.mk
 
 .PHONY: lint cases check-cases check-cases-eco bench bench-eco mutants coverage early check-flow ci ci-rtl ci-flow signoff signoff-frozen signoff-eco eco-handoff clean
 

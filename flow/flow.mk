@@ -12,6 +12,15 @@ FUNC_SDC  ?= constraints/galatea_msr_func.sdc
 SHIFT_SDC ?= constraints/galatea_msr_shift.sdc
 FUNC_SCAN_SDC ?= constraints/galatea_msr_func_scan.sdc
 
+# A grade of the block (grade/grade.mk) sets these: its own floorplan script,
+# the extra inputs of its synthesis and floorplan stages, and the period that
+# synthesis maps for. Empty, the stages and their input hashes are release
+# 1.2's.
+FLOORPLAN_TCL   ?= flow/floorplan.tcl
+FLOORPLAN_EXTRA ?=
+SYNTH_EXTRA     ?=
+ORFS_SYNTH_VARS ?=
+
 ORFS_WORK    := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/galatea_msr/base
 STAMPS       := $(FLOW_BUILD)/stamps
@@ -30,8 +39,8 @@ ORFS_MAKE = $(MAKE) -C $(FLOW_HOME) \
 STAGE_ENV = FLOW_BUILD=$(FLOW_BUILD) FUNC_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS)
 OPENROAD_RUN = $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
 
-SYNTH_INPUTS     = flow/config.mk $(RTL_FILES)
-FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/load.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FUNC_SDC)
+SYNTH_INPUTS     = flow/config.mk $(RTL_FILES) $(SYNTH_EXTRA)
+FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/load.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FUNC_SDC) $(FLOORPLAN_EXTRA)
 PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/load.tcl flow/place.tcl flow/scan.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC)
 GRT_INPUTS       = $(STAMPS)/cts.sha flow/load.tcl flow/clock.tcl flow/grt.tcl flow/grt_rc.tcl flow/grt_hold.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC)
 ROUTE_INPUTS     = $(STAMPS)/grt.sha flow/load.tcl flow/clock.tcl flow/route.tcl $(FUNC_SDC)
@@ -61,13 +70,13 @@ endef
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(FLOW_BUILD)/1_synth.v,\
 		rm -rf $(ORFS_WORK) && \
-		$(ORFS_MAKE) synth && \
+		$(ORFS_MAKE) $(ORFS_SYNTH_VARS) synth && \
 		cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v && \
 		cp $(ORFS_WORK)/reports/asap7/galatea_msr/base/synth_stat.txt $(FLOW_BUILD)/1_synth_stat.txt)
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_BUILD)/2_floorplan.odb,\
-		$(OPENROAD_RUN) -log $(FLOW_LOGS)/2_floorplan.log flow/floorplan.tcl)
+		$(OPENROAD_RUN) -log $(FLOW_LOGS)/2_floorplan.log $(FLOORPLAN_TCL))
 
 # Global placement and scan stitching alone, for CI. The placement stage
 # repeats both from the floorplan, so it does not depend on this one.
@@ -97,9 +106,13 @@ grt: cts
 				-log $(FLOW_LOGS)/5_1_hold_$${pass%%:*}_$${pass##*:}.log flow/grt_hold.tcl || exit 1; \
 		done)
 
+# Each detailed route takes about 31 GB of the machine's 48, so a lock file
+# keeps two builds from routing side by side.
+ROUTE_LOCK ?= /tmp/galatea_msr_route.lock
+
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),$(FLOW_BUILD)/5_route.odb,\
-		$(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(FLOW_LOGS)/5_2_route.log flow/route.tcl)
+		flock $(ROUTE_LOCK) env $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(FLOW_LOGS)/5_2_route.log flow/route.tcl)
 
 # The ECO stage decides flavour swaps for what routing left, on extracted
 # parasitics, and makes them on the routed database as 6_eco.odb.
