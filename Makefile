@@ -71,7 +71,8 @@ ci-flow: check-flow early
 # Rebuilds the frozen block (release 1.2) and its ECO (release 1.3) to GDS,
 # runs every check of the command on each, then the project's own checks on
 # each database, with release 1.3's views. The frozen block's sign-off runs
-# beside the ECO's build.
+# beside the ECO's build. The 1.25 GHz grade (release 1.4) follows with its
+# own build, checks and views (signoff-grade in grade/grade.mk).
 # Each own check runs even when an earlier one failed, and the target fails
 # if any did.
 OWN_CHECKS = check-reset-x check-scan-flush check-scan-enable clock-report lane-reports utilization-report
@@ -79,7 +80,10 @@ OWN_CHECKS = check-reset-x check-scan-flush check-scan-enable clock-report lane-
 SIGNOFF_ARGS ?=
 
 signoff: gds
-	$(MAKE) --no-print-directory -j3 --output-sync=target signoff-frozen signoff-eco eco-handoff
+	$(MAKE) --no-print-directory -j3 --output-sync=target signoff-frozen signoff-eco eco-handoff; \
+	status=$$?; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
+	exit $$status
 
 signoff-frozen: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS); \

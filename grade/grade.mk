@@ -28,3 +28,64 @@ $(addprefix grade-,$(GRADE_STAGES)): grade-%: eco-src
 # the read-pointer bound changed (specification, Release 1.4, Constraints).
 check-sdc-1250:
 	$(PYTHON) grade/check_sdc.py --base constraints/galatea_msr_func.sdc --grade $(GRADE_SDC)
+
+# SIGN-OFF OF THE GRADE
+# The command's checks against release 1.2's floorplan database, then every
+# own check on the grade's final database, the worst path of each class,
+# and the hand-off views with their checks. Each runs even when an earlier
+# one failed, and the target fails if any did.
+GRADE_OUT      ?= build/signoff/g1250
+GRADE_REPORTS   = $(GRADE_BUILD)/reports_own
+GRADE_OWN_VARS  = FLOW_BUILD=$(GRADE_FLOW) FUNC_SDC=$(GRADE_SDC) NETLIST=$(GRADE_FLOW)/6_final.v \
+	ODB=$(GRADE_FLOW)/6_final.odb SPEF_SLOW=$(GRADE_FLOW)/6_final.spef \
+	REPORTS_OWN=$(GRADE_REPORTS) CHECKS=$(GRADE_BUILD)
+
+.PHONY: grade signoff-grade grade-own-checks grade-path-classes grade-views grade-check-views grade-handoff grade-release
+
+grade: grade-gds floorplan
+
+signoff-grade: grade
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out $(GRADE_OUT) $(SIGNOFF_ARGS); \
+	status=$$?; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-handoff || status=1; \
+	exit $$status
+
+grade-own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check $(GRADE_OWN_VARS) || status=1; \
+	done; \
+	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --odb $(GRADE_FLOW)/6_final.odb --stage final \
+		--settings $(GRADE_FLOW)/floorplan.json || status=1; \
+	$(MAKE) --no-print-directory router-check FLOW_BUILD=$(GRADE_FLOW) || status=1; \
+	$(MAKE) --no-print-directory grade-path-classes CLASS_STAGE=final || status=1; \
+	exit $$status
+
+# Worst path of each class at a stage (place, cts, grt or final)
+CLASS_STAGE ?= final
+CLASS_DB = $(GRADE_FLOW)/$(if $(filter final,$(CLASS_STAGE)),6_final,$(if $(filter place,$(CLASS_STAGE)),3_place,$(if $(filter cts,$(CLASS_STAGE)),4_cts,5_1_grt))).odb
+
+grade-path-classes:
+	@mkdir -p $(GRADE_REPORTS)
+	CLASS_DB=$(CLASS_DB) CLASS_STAGE=$(CLASS_STAGE) CLASS_OUT=$(GRADE_REPORTS)/classes_$(CLASS_STAGE).rpt \
+		FLOW_BUILD=$(GRADE_FLOW) FUNC_SDC=$(GRADE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(OPENROAD) -exit -no_init -threads $(REPORT_THREADS) grade/path_classes.tcl > $(GRADE_REPORTS)/classes_$(CLASS_STAGE).log 2>&1 \
+		|| { tail -n 5 $(GRADE_REPORTS)/classes_$(CLASS_STAGE).log; exit 1; }
+	cat $(GRADE_REPORTS)/classes_$(CLASS_STAGE).rpt
+
+# HAND-OFF VIEWS OF THE GRADE
+# The interface check clocks its top at the grade's period.
+grade-views: grade-gds
+	$(MAKE) --no-print-directory view-files $(GRADE_VARS)
+
+grade-check-views:
+	VIEW_CCLK_PERIOD=$(GRADE_PERIOD_PS) $(MAKE) --no-print-directory check-views $(GRADE_VARS) \
+		VIEW_CHECKS=$(GRADE_BUILD)/views_check
+
+grade-handoff: grade-views
+	$(MAKE) --no-print-directory grade-check-views
+
+# Release 1.4, on a build that signoff-grade has made
+grade-release:
+	signoff run $(GRADE_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/g1250_release

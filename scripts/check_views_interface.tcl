@@ -19,7 +19,7 @@ set interfaces {
 set view_driver [expr {[info exists ::env(VIEW_DRIVER)] && $::env(VIEW_DRIVER) ne "" ? $::env(VIEW_DRIVER) : "BUFx2_ASAP7_75t_L"}]
 
 proc apply_clocks {} {
-    create_clock -name cclk -period 888.8 [get_ports cclk]
+    create_clock -name cclk -period [expr {[info exists ::env(VIEW_CCLK_PERIOD)] ? $::env(VIEW_CCLK_PERIOD) : 888.8}] [get_ports cclk]
     foreach lane {0 1 2 3} {
         create_clock -name lclk$lane -period 1600 [get_ports lclk$lane]
     }
