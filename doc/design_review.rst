@@ -310,3 +310,75 @@ testbench run, run record or sign-off configuration that covers each one.
        packet starts and refused commits overflows the queue, and
        ``EVENT_DROPS`` reads 7 before a clear and 0 after it. An RTL copy
        with the drops clear tied off fails the run.
+
+The 1.25 GHz grade for release 1.4
+----------------------------------
+
+Release 1.4 builds release 1.3's function at ``cclk`` 800 ps on release
+1.2's footprint. The plan was reviewed with the requirements, the grade's
+locked limits and release 1.2's floorplan and hold figures, and G1 to G5
+were found. The last column names what covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - The floorplan script sizes the die from the synthesized area and
+       rounds the height up to the 2.16 um grid. Release 1.2's die leaves
+       little spare core, so a larger 800 ps netlist steps the die to
+       267.84 x 133.92 um, over the die area limit, and moves every pin.
+     - The grade takes release 1.2's die and core as given, and the macro
+       places, pins, grid and fences follow from them. The cell budget at
+       that core is stated and checked after synthesis (specification,
+       Release 1.4).
+     - The floorplan stage's budget check (run record g1250-1), and the
+       grade's ``frozen`` check on ports, pins, pin order and outline
+       against release 1.2's floorplan database.
+   * - G2
+     - high
+     - Two counter-clear cases put the clear on an exact edge (the
+       symbol-error clear in ``formats``, the alignment-loss clear in
+       ``lanes``). Their leads were found by simulation at 888.8 ps, so at
+       800 ps the counts read back differ and the runs fail.
+     - The grade's cases are generated at 800 ps with both leads found
+       again by simulation, and every run and the merges run pass before
+       implementation is judged.
+     - The grade's bench runs, and the CI check that the grade's cases
+       are the generator's and differ from release 1.3's only in the
+       ``cclk`` step and those leads.
+   * - G3
+     - medium
+     - The Gray read pointers are launched by ``cclk`` and bounded at
+       800 ps with clock latency ignored. At 800 ps the bound equals the
+       launch period and the launch skew is not counted, so two pointer
+       changes can be in flight.
+     - The read-pointer bits are bounded at the period less the skew
+       target and the setup uncertainty, 695 ps (specification,
+       Release 1.4, Crossings at 800 ps).
+     - ``make check-sdc-1250`` in CI, and the crossing timing of the
+       grade's sign-off.
+   * - G4
+     - medium
+     - SLVT and useful skew speed short paths at the fast corner, and the
+       scan links share the tree. Release 1.2 used 870 of fewer than 1,000
+       hold buffers, and the plan let the bound go if a run could not keep
+       it.
+     - Fewer than 1,000 hold buffers stays a target of the grade with no
+       exception, reported at each stage, and useful skew is allowed only
+       where fast-corner hold in both modes covers it.
+     - The stage reports of run record g1250-1 and the final cell report.
+   * - G5
+     - low
+     - The common sign-off file gives the scan ports 355.5 ps in ``func``
+       (40% of 888.8 ps), while the SDC sets 40% of the period, 320 ps at
+       800 ps, so the SDC check fails on those ports.
+     - The grade's configuration states the scan ports' ``func`` budgets
+       as 320 ps, 40% of the period.
+     - The ``sdc`` check of the grade's sign-off.
