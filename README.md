@@ -49,6 +49,19 @@ it. `make signoff SIGNOFF_ARGS=--record` at 4b0f2cb gave:
   nothing open) gives SIGNOFF FAIL with 28 checks passed, the record check
   among them, and failed on exactly those two items, equiv and goals.
 
+Release 1.4, the 1.25 GHz grade (`cclk` 800 ps in `func`, release 1.3's
+function on release 1.2's footprint), is being built and is not signed
+off. `make grade-gds` builds it with the flow of release 1.2, a synthesis
+at 800 ps, the die taken as given (`grade/floorplan.tcl`) and its own SDC
+(`constraints/galatea_msr_1250_func.sdc`). Its first build (run record
+g1250-1) placed at -8.3 ps with 1.0% SLVT, routed clean and kept release
+1.2's ports, pins, pin order and outline (the command's frozen check), with
+815 hold buffers. Its sign-off, `signoff/galatea_msr_1250.toml`, gave
+SIGNOFF FAIL: the grade's 800 ps cases do not exist yet, so no bench run
+has passed at 800 ps, `shift` setup misses by 27.1 ps on the `scan_en`
+tree to lane 2, and six pins miss the slew limits. `make signoff` now also
+runs the grade's sign-off (`make signoff-grade`).
+
 Release 1.3 is therefore not signed off. Release 1.2, run signoff-5 and
 again signoff-6, is the signed-off block, and the README's figures for it
 stand in the first measured column.
