@@ -205,7 +205,41 @@ What failed:
   ``u_unpacker.g_entry[1]`` reach 62.7 ps of clock slew at the typical
   corner against 60 ps.
 
-The own checks, the path classes at the final stage, the router's own
-check by stage and the hand-off views were not run on this build. A second
+The own checks then ran on the final database of this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - reset X (gate level)
+     - PASS
+   * - scan flush, 8 chains, 12,839 flops
+     - PASS
+   * - scan enable
+     - PASS
+   * - clock report
+     - PASS, ``cclk`` skew 43.4 ps, latest insertion 322.9 ps
+   * - lane report, slow corner
+     - FAIL, lane 2 insertion 123.1 ps against 120 ps (lanes 0, 1, 3:
+       119.5, 117.2, 114.1 ps)
+   * - lane report, fast corner
+     - PASS
+   * - utilization
+     - PASS, 52.0%, SLVT 2.6%
+   * - floorplan (final)
+     - PASS on outline, utilization and macro places
+
+The worst path of each class at the final stage (SPEF, slow corner,
+``func``): bit-offset loop +109.5 ps, funnel +4.6 ps, ring read ports to
+the east bus +39.6 ps, CRC +16.6 ps, output ports +196.5 ps, crossings into
+``cclk`` +502.4 ps, and +3.1 ps overall on the packet buffer's row read.
+At this stage the input-port, outgoing-crossing and scan-link rows all
+report the ``scan_in[3]`` port path (+55.1 ps), because with propagated
+clocks the class filters of ``grade/path_classes.tcl`` admit port paths
+clocked by ``cclk``, so those three rows do not yet isolate their class.
+
+The router's own check by stage and the hand-off views were not run on
+this build. A second
 build from a clean checkout was started and stopped in detailed routing,
 to leave the machine idle.
