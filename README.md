@@ -59,7 +59,8 @@ g1250-1) placed at -8.3 ps with 1.0% SLVT, routed clean and kept release
 815 hold buffers. Its sign-off, `signoff/galatea_msr_1250.toml`, gave
 SIGNOFF FAIL: the grade's 800 ps cases do not exist yet, so no bench run
 has passed at 800 ps, `shift` setup misses by 27.1 ps on the `scan_en`
-tree to lane 2, and six pins miss the slew limits. `make signoff` now also
+tree to lane 2, six pins miss the slew limits, and the own lane report
+fails on lane 2's insertion at the slow corner (123.1 ps against 120). `make signoff` now also
 runs the grade's sign-off (`make signoff-grade`).
 
 Release 1.3 is therefore not signed off. Release 1.2, run signoff-5 and
