@@ -12,6 +12,7 @@ include flow/views.mk
 include tests/tests.mk
 include eco/eco.mk
 include grade/grade.mk
+include grade/cases.mk
 
 .PHONY: lint cases check-cases check-cases-eco bench bench-eco mutants coverage early check-flow ci ci-rtl ci-flow signoff signoff-frozen signoff-eco eco-handoff clean
 
@@ -23,11 +24,12 @@ lint:
 cases:
 	$(PYTHON) tests/gen_cases.py --out tests/cases
 
-# The committed cases must be what the generator writes from the model
+# The committed cases must be what the generator writes from the model. The
+# grade's cases in tests/cases/g1250 have their own check (grade/cases.mk).
 check-cases:
 	rm -rf $(CASES_BUILD)
 	$(PYTHON) tests/gen_cases.py --out $(CASES_BUILD)
-	diff -r tests/cases $(CASES_BUILD)
+	diff -r -x g1250 tests/cases $(CASES_BUILD)
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(SIGNOFF_JOBS)
@@ -36,7 +38,7 @@ bench:
 check-cases-eco: eco-src
 	rm -rf $(CASES_BUILD)_eco
 	cd $(ECO_SRC) && $(PYTHON) tests/gen_cases.py --out $(abspath $(CASES_BUILD))_eco
-	diff -r $(ECO_SRC)/tests/cases $(CASES_BUILD)_eco
+	diff -r -x g1250 $(ECO_SRC)/tests/cases $(CASES_BUILD)_eco
 
 # Release 1.3's bench on its patched RTL, model and cases
 bench-eco: eco-src
@@ -63,7 +65,7 @@ check-flow: $(CHECK_STAGE) check-floorplan
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target SIGNOFF_JOBS=6 ci-rtl ci-flow
 
-ci-rtl: check-cases check-cases-eco bench bench-eco mutants coverage assertions assertions-eco formal
+ci-rtl: check-cases check-cases-eco check-cases-1250 bench bench-eco mutants coverage assertions assertions-eco formal
 
 ci-flow: check-flow early
 

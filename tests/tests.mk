@@ -10,7 +10,7 @@ TESTS_JOBS  ?= 4
 ASSERT_DIR  ?= $(TESTS_BUILD)/assert
 ASSERT_TB   ?= tb/galatea_msr_tb.sv tb/msr_latency_check.sv
 CASES_DIR   ?= tests/cases
-TEST_CASES   = $(sort $(notdir $(wildcard $(CASES_DIR)/*)))
+TEST_CASES   = $(filter-out g1250,$(sort $(notdir $(wildcard $(CASES_DIR)/*))))
 
 .PHONY: assertions assertions-build assertions-fail
 
