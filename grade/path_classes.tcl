@@ -28,10 +28,19 @@ proc registers {pattern} {
     return [get_cells -quiet $pattern]
 }
 set ring_macros [get_cells -quiet {g_ring*.u_ring.g_slice*.u_ring.u_macro}]
+# Scan ports and scan pins are a class of their own, so the functional
+# classes leave them out. With propagated clocks the scan_in port paths are
+# clocked by cclk and otherwise head the port and outgoing crossing rows.
 set data_inputs {}
 foreach port [all_inputs] {
-    if {![regexp {^(cclk|lclk\d|hclk)$} [get_name $port]]} {
+    if {![regexp {^(cclk|lclk\d|hclk|scan_.*)$} [get_name $port]]} {
         lappend data_inputs $port
+    }
+}
+set other_data_pins {}
+foreach pin [all_registers -clock {lclk0 lclk1 lclk2 lclk3 hclk} -data_pins] {
+    if {![regexp {/(SI|SE)$} [get_full_name $pin]]} {
+        lappend other_data_pins $pin
     }
 }
 set classes [list \
@@ -42,7 +51,7 @@ set classes [list \
     input_ports  [list -from $data_inputs] \
     output_ports [list -to [all_outputs]] \
     crossings    [list -from [get_clocks {lclk* hclk}] -to [get_clocks cclk]] \
-    crossings_out [list -from [get_clocks cclk] -to [get_clocks {lclk* hclk}]] \
+    crossings_out [list -from [get_clocks cclk] -to $other_data_pins] \
     scan_links   [list -to [get_pins -quiet */SI]] \
     all          {}]
 
