@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/reports.mk
 include flow/views.mk
+include flow/router_check.mk
 include tests/tests.mk
 include eco/eco.mk
 include grade/grade.mk
@@ -65,7 +66,7 @@ check-flow: $(CHECK_STAGE) check-floorplan
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target SIGNOFF_JOBS=6 ci-rtl ci-flow
 
-ci-rtl: check-cases check-cases-eco check-cases-1250 check-sdc-1250 bench bench-eco mutants coverage assertions assertions-eco formal
+ci-rtl: check-cases check-cases-eco check-cases-1250 check-sdc-1250 check-router-summary bench bench-eco mutants coverage assertions assertions-eco formal
 
 ci-flow: check-flow early
 
