@@ -20,6 +20,15 @@ FLOORPLAN_TCL   ?= flow/floorplan.tcl
 FLOORPLAN_EXTRA ?=
 SYNTH_EXTRA     ?=
 ORFS_SYNTH_VARS ?=
+# A grade may also replace the shift session of the clock tree stage, and add
+# sessions after the hold passes of the global-route stage (each a Tcl
+# script), followed by more hold passes. CTS_EXTRA and GRT_EXTRA name the
+# files that those scripts source, for the stages' input hashes.
+SHIFT_TCL          ?= flow/shift.tcl
+CTS_EXTRA          ?=
+GRT_FINISH_TCL     ?=
+GRT_EXTRA          ?=
+HOLD_PASSES_FINISH ?=
 
 ORFS_WORK    := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/galatea_msr/base
@@ -42,12 +51,12 @@ OPENROAD_RUN = $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
 SYNTH_INPUTS     = flow/config.mk $(RTL_FILES) $(SYNTH_EXTRA)
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/load.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FUNC_SDC) $(FLOORPLAN_EXTRA)
 PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/load.tcl flow/place.tcl flow/scan.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC)
-GRT_INPUTS       = $(STAMPS)/cts.sha flow/load.tcl flow/clock.tcl flow/grt.tcl flow/grt_rc.tcl flow/grt_hold.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC)
+GRT_INPUTS       = $(STAMPS)/cts.sha flow/load.tcl flow/clock.tcl flow/grt.tcl flow/grt_rc.tcl flow/grt_hold.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC) $(GRT_FINISH_TCL) $(GRT_EXTRA)
 ROUTE_INPUTS     = $(STAMPS)/grt.sha flow/load.tcl flow/clock.tcl flow/route.tcl $(FUNC_SDC)
 FINAL_INPUTS     = $(STAMPS)/route.sha flow/load.tcl flow/clock.tcl flow/extract.tcl flow/eco.tcl flow/eco_swaps.tcl flow/eco_shift.tcl flow/eco_apply.tcl flow/final.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC)
 GDS_INPUTS       = $(STAMPS)/final.sha flow/config.mk
 GPL_INPUTS       = $(STAMPS)/floorplan.sha flow/load.tcl flow/gpl.tcl flow/scan.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC)
-CTS_INPUTS       = $(STAMPS)/place.sha flow/load.tcl flow/clock.tcl flow/scan.tcl flow/cts.tcl flow/cts_repair.tcl flow/shift.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC)
+CTS_INPUTS       = $(STAMPS)/place.sha flow/load.tcl flow/clock.tcl flow/scan.tcl flow/cts.tcl flow/cts_repair.tcl $(SHIFT_TCL) flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC) $(CTS_EXTRA)
 
 # STAGES
 # A stage reruns when the hash of its inputs' contents differs from the one
@@ -92,7 +101,7 @@ cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(FLOW_BUILD)/4_cts.odb,\
 		$(OPENROAD_RUN) -log $(FLOW_LOGS)/4_0_tree.log flow/cts.tcl && \
 		$(OPENROAD_RUN) -log $(FLOW_LOGS)/4_1_cts.log flow/cts_repair.tcl && \
-		$(OPENROAD_RUN) -log $(FLOW_LOGS)/4_2_shift.log flow/shift.tcl)
+		$(OPENROAD_RUN) -log $(FLOW_LOGS)/4_2_shift.log $(SHIFT_TCL))
 
 # Hold is repaired one corner and mode a session, the fast corner first, so
 # that the slow sessions see what the fast ones added.
@@ -104,6 +113,13 @@ grt: cts
 		for pass in $(HOLD_PASSES); do \
 			HOLD_MODE=$${pass%%:*} HOLD_CORNER=$${pass##*:} $(OPENROAD_RUN) \
 				-log $(FLOW_LOGS)/5_1_hold_$${pass%%:*}_$${pass##*:}.log flow/grt_hold.tcl || exit 1; \
+		done && \
+		for script in $(GRT_FINISH_TCL); do \
+			$(OPENROAD_RUN) -log $(FLOW_LOGS)/5_1_$$(basename $$script .tcl).log $$script || exit 1; \
+		done && \
+		for pass in $(HOLD_PASSES_FINISH); do \
+			HOLD_MODE=$${pass%%:*} HOLD_CORNER=$${pass##*:} $(OPENROAD_RUN) \
+				-log $(FLOW_LOGS)/5_1_hold_$${pass%%:*}_$${pass##*:}_finish.log flow/grt_hold.tcl || exit 1; \
 		done)
 
 # Each detailed route takes about 31 GB of the machine's 48, so a lock file
