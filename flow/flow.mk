@@ -29,6 +29,8 @@ CTS_EXTRA          ?=
 GRT_FINISH_TCL     ?=
 GRT_EXTRA          ?=
 HOLD_PASSES_FINISH ?=
+# A session on the ECO's database ahead of the final views
+FINAL_PRE_TCL      ?=
 
 ORFS_WORK    := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/galatea_msr/base
@@ -53,7 +55,7 @@ FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/load.tcl flow/floorplan.tcl flow
 PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/load.tcl flow/place.tcl flow/scan.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC)
 GRT_INPUTS       = $(STAMPS)/cts.sha flow/load.tcl flow/clock.tcl flow/grt.tcl flow/grt_rc.tcl flow/grt_hold.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC) $(GRT_FINISH_TCL) $(GRT_EXTRA)
 ROUTE_INPUTS     = $(STAMPS)/grt.sha flow/load.tcl flow/clock.tcl flow/route.tcl $(FUNC_SDC)
-FINAL_INPUTS     = $(STAMPS)/route.sha flow/load.tcl flow/clock.tcl flow/extract.tcl flow/eco.tcl flow/eco_swaps.tcl flow/eco_shift.tcl flow/eco_apply.tcl flow/final.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC)
+FINAL_INPUTS     = $(STAMPS)/route.sha flow/load.tcl flow/clock.tcl flow/extract.tcl flow/eco.tcl flow/eco_swaps.tcl flow/eco_shift.tcl flow/eco_apply.tcl flow/final.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC) $(FINAL_PRE_TCL)
 GDS_INPUTS       = $(STAMPS)/final.sha flow/config.mk
 GPL_INPUTS       = $(STAMPS)/floorplan.sha flow/load.tcl flow/gpl.tcl flow/scan.tcl flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC)
 CTS_INPUTS       = $(STAMPS)/place.sha flow/load.tcl flow/clock.tcl flow/scan.tcl flow/cts.tcl flow/cts_repair.tcl $(SHIFT_TCL) flow/scan_links.sdc $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC) $(CTS_EXTRA)
@@ -137,6 +139,9 @@ final: route
 		$(OPENROAD_RUN) -log $(FLOW_LOGS)/6_1_eco.log flow/eco.tcl && \
 		$(OPENROAD_RUN) -log $(FLOW_LOGS)/6_1_eco_shift.log flow/eco_shift.tcl && \
 		$(OPENROAD_RUN) -log $(FLOW_LOGS)/6_1_eco_apply.log flow/eco_apply.tcl && \
+		for script in $(FINAL_PRE_TCL); do \
+			$(OPENROAD_RUN) -log $(FLOW_LOGS)/6_1_$$(basename $$script .tcl).log $$script || exit 1; \
+		done && \
 		$(OPENROAD_RUN) -log $(FLOW_LOGS)/6_2_final.log flow/final.tcl)
 
 # The stream-out reads the LEFs relative to the DEF, so the DEF goes into the

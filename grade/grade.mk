@@ -22,7 +22,7 @@ GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) FUNC_SDC=$(GRADE_SDC) \
 	ORFS_SYNTH_VARS="ABC_CLOCK_PERIOD_IN_PS=$(GRADE_PERIOD_PS) SDC_FILE=$(abspath $(GRADE_SDC))" \
 	SHIFT_TCL=grade/shift.tcl CTS_EXTRA=grade/scan_enable.tcl \
 	GRT_FINISH_TCL="grade/clock_slew.tcl grade/grt_electrical.tcl" GRT_EXTRA=grade/load.tcl \
-	HOLD_PASSES_FINISH="func:fast shift:fast"
+	HOLD_PASSES_FINISH="func:fast shift:fast" FINAL_PRE_TCL=grade/names.tcl
 
 GRADE_STAGES = synth floorplan gpl place cts grt route final gds
 
