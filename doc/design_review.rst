@@ -338,9 +338,10 @@ were found. The last column names what covers each one.
        places, pins, grid and fences follow from them. The cell budget at
        that core is stated and checked after synthesis (specification,
        Release 1.4).
-     - The floorplan stage's budget check (run record g1250-1), and the
-       grade's ``frozen`` check on ports, pins, pin order and outline
-       against release 1.2's floorplan database.
+     - The floorplan stage's budget check (run records g1250-1 and
+       g1250-2), and the grade's ``frozen`` check on ports, pins, pin
+       order and outline against release 1.2's floorplan database, which
+       passed in g1250-2's recorded sign-off.
    * - G2
      - high
      - Two counter-clear cases put the clear on an exact edge (the
@@ -350,9 +351,14 @@ were found. The last column names what covers each one.
      - The grade's cases are generated at 800 ps with both leads found
        again by simulation, and every run and the merges run pass before
        implementation is judged.
-     - The grade's bench runs, and the CI check that the grade's cases
-       are the generator's and differ from release 1.3's only in the
-       ``cclk`` step and those leads.
+     - The grade's bench runs (20 of 20 bench items and the merges run in
+       g1250-2's recorded sign-off), and the CI check that the grade's
+       cases are the generator's and differ from release 1.3's only in
+       the ``cclk`` step and those leads. The symbol-error clear cannot
+       sit on the counting edge at 800 ps, since ``hclk`` is exactly five
+       ``cclk`` periods, so that run no longer tests the same-edge rule.
+       Two mutants that release 1.3's cases caught (14 and 97) survive the
+       800 ps cases.
    * - G3
      - medium
      - The Gray read pointers are launched by ``cclk`` and bounded at
@@ -362,8 +368,8 @@ were found. The last column names what covers each one.
      - The read-pointer bits are bounded at the period less the skew
        target and the setup uncertainty, 695 ps (specification,
        Release 1.4, Crossings at 800 ps).
-     - ``make check-sdc-1250`` in CI, and the crossing timing of the
-       grade's sign-off.
+     - ``make check-sdc-1250`` in CI, with a self-test on damaged copies,
+       and the crossing and slack checks of g1250-2's recorded sign-off.
    * - G4
      - medium
      - SLVT and useful skew speed short paths at the fast corner, and the
@@ -373,7 +379,9 @@ were found. The last column names what covers each one.
      - Fewer than 1,000 hold buffers stays a target of the grade with no
        exception, reported at each stage, and useful skew is allowed only
        where fast-corner hold in both modes covers it.
-     - The stage reports of run record g1250-1 and the final cell report.
+     - The stage reports of run records g1250-1 and g1250-2 (629, 683,
+       811 and 813 hold buffers at the clock tree, shift, hold and final
+       stages of g1250-2). No useful skew was used.
    * - G5
      - low
      - The common sign-off file gives the scan ports 355.5 ps in ``func``
@@ -381,4 +389,4 @@ were found. The last column names what covers each one.
        800 ps, so the SDC check fails on those ports.
      - The grade's configuration states the scan ports' ``func`` budgets
        as 320 ps, 40% of the period.
-     - The ``sdc`` check of the grade's sign-off.
+     - The ``sdc`` check of g1250-2's recorded sign-off (27 of 27).
