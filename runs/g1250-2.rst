@@ -270,6 +270,10 @@ What was not done
   stage kept by its hash, so the recorded run judged this build and did
   not make one of its own.
 - ``make grade-own-checks`` ran in the clone with the router check limited
-  to ``6_eco`` and ``6_final``, because each stage takes about an hour.
-  The two earlier stages ran from the working checkout on the same
-  databases.
+  to ``6_eco`` and ``6_final``, because each stage takes about an hour,
+  and was stopped when it reached ``6_final``. ``cmp`` shows that database
+  byte-identical to ``6_eco``, so the working checkout judged it on
+  ``6_eco``'s reports and ran the two earlier stages and the final path
+  classes (same scripts, same databases).
+- Hold is thinnest at the fast corner (+5.3 ps), close to release 1.2's
+  +4.0 ps.

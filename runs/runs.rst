@@ -339,3 +339,36 @@ Cells are instances without fill, taps included where the stage has them.
      - 80,143 and 80,225 without fill
      - 10,659 and 10,666 without taps, macros excluded
      - signoff-6.rst
+   * - g1250-1
+     - e6358ae
+     - the 1.25 GHz grade to GDS, sign-off not recorded (SIGNOFF FAIL)
+     - +3.1 (func SS, flow), -27.1 (shift SS, sign-off)
+     - 0.0
+     - +3.1 (flow, both modes)
+     - 0
+     - 0 router markers after 4 passes
+     - 80,212 without fill
+     - 10,661 (sign-off)
+     - g1250-1.rst
+   * - g1250-2
+     - b2ffd89
+     - the grade to GDS from an empty build folder, recorded sign-off from a clean clone (SIGNOFF PASS), own checks, views
+     - +2.4 (func SS), +187.2 (shift SS), sign-off
+     - 0.0
+     - +5.3 (FF, both modes)
+     - 0
+     - 0 router markers after 7 passes, 0 DRC
+     - 80,167 without fill
+     - 10,647 (sign-off)
+     - g1250-2.rst
+   * - router-check-1
+     - b2ffd89
+     - the router's own check on g1250-2's routed, filled, ECO and final databases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 905 check_drc markers at each stage, none confirmed on small boxes
+     - n/a
+     - n/a
+     - router-check-1.rst
