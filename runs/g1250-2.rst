@@ -263,6 +263,17 @@ Own checks on the grade's database
 
 The router's own check is in run record router-check-1.
 
+Release run
+-----------
+
+``signoff run signoff/galatea_msr_1250.toml --release`` on the same build,
+from the clone at a89002a with the recorded figures committed:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS galatea_msr_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 What was not done
 -----------------
 
