@@ -3,6 +3,10 @@ SIGNOFF_JOBS   ?= 8
 SIGNOFF_OUT    ?= build/signoff
 CASES_BUILD    ?= build/cases
 PYTHON         ?= python3
+# Folders of tests/cases that the release generator does not write: the
+# grade's cases (grade/cases.mk) and the router check's bad database script
+CASES_OWN      := g1250 router_check
+CASES_DIFF_X   := $(addprefix -x ,$(CASES_OWN))
 RTL_SOURCES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 include flow/flow.mk
@@ -26,11 +30,12 @@ cases:
 	$(PYTHON) tests/gen_cases.py --out tests/cases
 
 # The committed cases must be what the generator writes from the model. The
-# grade's cases in tests/cases/g1250 have their own check (grade/cases.mk).
+# grade's cases in tests/cases/g1250 have their own check (grade/cases.mk);
+# tests/cases/router_check holds a script, not generated cases.
 check-cases:
 	rm -rf $(CASES_BUILD)
 	$(PYTHON) tests/gen_cases.py --out $(CASES_BUILD)
-	diff -r -x g1250 tests/cases $(CASES_BUILD)
+	diff -r $(CASES_DIFF_X) tests/cases $(CASES_BUILD)
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(SIGNOFF_JOBS)
@@ -39,7 +44,7 @@ bench:
 check-cases-eco: eco-src
 	rm -rf $(CASES_BUILD)_eco
 	cd $(ECO_SRC) && $(PYTHON) tests/gen_cases.py --out $(abspath $(CASES_BUILD))_eco
-	diff -r -x g1250 $(ECO_SRC)/tests/cases $(CASES_BUILD)_eco
+	diff -r $(CASES_DIFF_X) $(ECO_SRC)/tests/cases $(CASES_BUILD)_eco
 
 # Release 1.3's bench on its patched RTL, model and cases
 bench-eco: eco-src

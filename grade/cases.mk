@@ -31,8 +31,8 @@ check-cases-1250: grade-src
 	cd $(GRADE_SRC) && $(PYTHON) tests/gen_cases.py --cclk-ps $(GRADE_PERIOD_PS) --out $(abspath $(CASES_BUILD))_1250
 	diff -r $(GRADE_CASES) $(CASES_BUILD)_1250
 	cd $(GRADE_SRC) && $(PYTHON) tests/gen_cases.py --out $(abspath $(CASES_BUILD))_1250_base
-	diff -r -x g1250 $(ECO_SRC)/tests/cases $(CASES_BUILD)_1250_base
-	$(PYTHON) grade/check_cases_diff.py --self-test --base $(ECO_SRC)/tests/cases --grade $(GRADE_CASES) --exclude g1250
+	diff -r $(CASES_DIFF_X) $(ECO_SRC)/tests/cases $(CASES_BUILD)_1250_base
+	$(PYTHON) grade/check_cases_diff.py --self-test --base $(ECO_SRC)/tests/cases --grade $(GRADE_CASES) --exclude $(CASES_OWN)
 
 bench-1250: eco-src
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_1250 -j 4
