@@ -1,6 +1,7 @@
 # ASSERTION RUNS
 # The sign-off bench builds without --assert, so the RTL's assertions and the
-# latency checks of tb/msr_latency_check.sv run here, on every case folder.
+# latency checks of tb/msr_latency_check.sv run here, on every case folder
+# of the release generator (the grade's folders have their own runs).
 # A case passes when the bench exits cleanly with BENCH PASS and the log holds
 # no BENCH FAIL, %Error or failed assertion. Two runs on bad inputs must fail:
 # scan_en pulsed high for one cycle, and the queue-wait limit lowered to one
@@ -10,7 +11,7 @@ TESTS_JOBS  ?= 4
 ASSERT_DIR  ?= $(TESTS_BUILD)/assert
 ASSERT_TB   ?= tb/galatea_msr_tb.sv tb/msr_latency_check.sv
 CASES_DIR   ?= tests/cases
-TEST_CASES   = $(filter-out g1250,$(sort $(notdir $(wildcard $(CASES_DIR)/*))))
+TEST_CASES   = $(filter-out $(CASES_OWN),$(sort $(notdir $(wildcard $(CASES_DIR)/*))))
 
 .PHONY: assertions assertions-build assertions-fail
 
