@@ -4,8 +4,9 @@ SIGNOFF_OUT    ?= build/signoff
 CASES_BUILD    ?= build/cases
 PYTHON         ?= python3
 # Folders of tests/cases that the release generator does not write: the
-# grade's cases (grade/cases.mk) and the router check's bad database script
-CASES_OWN      := g1250 router_check
+# grade's cases and stress cases (grade/cases.mk) and the router check's bad
+# database script
+CASES_OWN      := g1250 g1250_stress router_check
 CASES_DIFF_X   := $(addprefix -x ,$(CASES_OWN))
 RTL_SOURCES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -71,7 +72,7 @@ check-flow: $(CHECK_STAGE) check-floorplan
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target SIGNOFF_JOBS=6 ci-rtl ci-flow
 
-ci-rtl: check-cases check-cases-eco check-cases-1250 check-sdc-1250 check-router-summary bench bench-eco mutants coverage assertions assertions-eco formal
+ci-rtl: check-cases check-cases-eco check-cases-1250 check-sdc-1250 check-router-summary bench bench-eco bench-1250 mutants coverage assertions assertions-eco assertions-1250 formal
 
 ci-flow: check-flow early
 

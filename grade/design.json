@@ -83,7 +83,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/g1250"
+      "tests/cases/g1250",
+      "tests/cases/g1250_stress"
     ],
     "seconds": 10,
     "plusargs": [

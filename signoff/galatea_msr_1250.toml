@@ -110,8 +110,11 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizers, and rst_n is then timed as an input against cclk"
 
-# The merges run on the grade's cases
+# The merges run on the grade's cases, and the grade's two stress cases
+# (specification, Release 1.4, Cases of the grade). The main bench holds the
+# twelve runs that the command allows.
 [[extra_bench]]
 top = "galatea_msr_tb"
 files = ["build/eco/src/tb/galatea_msr_tb.sv"]
-plusargs = ["+test=merges +cases=tests/cases/g1250/"]
+plusargs = ["+test=merges +cases=tests/cases/g1250/", "+test=turns +cases=tests/cases/g1250_stress/",
+            "+test=credit +cases=tests/cases/g1250_stress/"]
