@@ -357,8 +357,10 @@ were found. The last column names what covers each one.
        the ``cclk`` step and those leads. The symbol-error clear cannot
        sit on the counting edge at 800 ps, since ``hclk`` is exactly five
        ``cclk`` periods, so that run no longer tests the same-edge rule.
-       Two mutants that release 1.3's cases caught (14 and 97) survive the
-       800 ps cases.
+       Two mutants that release 1.3's cases caught (14 and 97) survived
+       the 800 ps cases; the grade's stress cases ``turns`` and ``credit``
+       catch them as extra runs of its configuration (run tests-4), the
+       second with the core slowed to 888.8 ps on purpose.
    * - G3
      - medium
      - The Gray read pointers are launched by ``cclk`` and bounded at

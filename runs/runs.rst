@@ -372,3 +372,14 @@ Cells are instances without fill, taps included where the stage has them.
      - n/a
      - n/a
      - router-check-1.rst
+   * - tests-4
+     - da07f80
+     - the grade's stress cases ``turns`` and ``credit``: mutants, coverage and probe runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tests-4.rst

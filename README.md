@@ -60,7 +60,8 @@ synthesis at 800 ps, the die taken as given, its own SDC
 (`constraints/galatea_msr_1250_func.sdc`), a `scan_en` branch of its own
 for the lanes' falling-edge flops, and a split of the clock leaves whose
 slew would exceed the limit. Its cases are `tests/cases/g1250/`, generated
-at 800 ps. Run g1250-2 built it from an empty build folder, and a clean
+at 800 ps, with two stress cases of its own in `tests/cases/g1250_stress/`
+(run tests-4). Run g1250-2 built it from an empty build folder, and a clean
 clone of b2ffd89 signed that build off with `--record`: **SIGNOFF PASS,
 29 checks**, with `func` setup +2.4 ps, hold +5.3 ps and `shift` setup
 +187.2 ps at worst, 813 hold buffers, 2.5% SLVT and the frozen check
@@ -71,10 +72,17 @@ checks. The release run, `signoff run signoff/galatea_msr_1250.toml
 figures committed), gave **SIGNOFF PASS, 30 checks**, the record check
 among them. Release 1.4 is signed off by the command.
 
-One target of release 1.4 is missed. Its mutant figures are one below
-release 1.3's in each draw (28 of 30, 16 of 20), because mutants 14 and 97
-survive the 800 ps cases, and no better test has been written yet (an own
-row in `signoff/pending`). The router's own check (`check_drc`) gives the same 905 markers on every
+One target of release 1.4 is met only in part. Mutants 14 and 97, which
+release 1.3's cases catch at 888.8 ps, survived the grade's 800 ps cases.
+Two stress cases now catch them (run tests-4): `turns` at 800 ps, and
+`credit`, which slows the core to 888.8 ps on purpose because at 800 ps a
+full link leaves the pixel credit all but idle. With them the grade
+catches 29 of 30 and 17 of 20, as release 1.3 does. The command allows
+twelve runs in a design's own bench and release 1.3's cases fill them, so
+the stress cases run beside `merges` as extra runs, which a release does
+not count: by its own bench the grade catches 28 of 30 and 15 of 20,
+against release 1.3's 29 of 30 and 16 of 20 (an own row in
+`signoff/pending`). The router's own check (`check_drc`) gives the same 905 markers on every
 routed stage of the grade, the router's output included, and none of them
 comes back on a small box around it. They lie on the check's own region
 edges, so the final database passes the confirmed check (run record
@@ -86,10 +94,10 @@ yet tested. `make signoff` runs the grade's sign-off after releases 1.2 and 1.3
 | target | specification | release 1.2 (signoff-5, again in signoff-6) | release 1.3 (signoff-6) | release 1.4 (g1250-2) | state |
 | --- | --- | --- | --- | --- | --- |
 | link words per core cycle, sustained | at least 0.55 | 0.5555 | 0.5555 | 0.4998 (goal at least 0.495) | met |
-| testbench runs, RTL and netlists | all pass | 12 of 12 on RTL and the merges run; gate simulation 24 of 24 | 12 of 12 and merges on the patched RTL, bench and cases; gate simulation 24 of 24 | 12 of 12 and merges on the grade's 800 ps cases; gate simulation 24 of 24 | met |
-| RTL assertions and latency bound | no failure | 13 of 13 cases (`make assertions`, tests-2) | 13 of 13 cases (`make assertions-eco`) | 13 of 13 cases at 800 ps (`make assertions-1250`) | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 with the merges run (16 of 20 by the main bench) | 29 of 30 (96.7% by the main bench), 17 of 20 in control; no mutant of the draw falls in the new logic, whose faulty copies the bench fails (tests-3) | 28 of 30, 16 of 20 in control: one fewer than release 1.3 in each (mutants 14 and 97 survive) | met; release 1.4 below release 1.3 |
-| RTL coverage, lines and branches | 90% each | 99.1%, 98.5% | 99.3%, 98.7% | 99.2%, 98.5% | met |
+| testbench runs, RTL and netlists | all pass | 12 of 12 on RTL and the merges run; gate simulation 24 of 24 | 12 of 12 and merges on the patched RTL, bench and cases; gate simulation 24 of 24 | 12 of 12 and merges on the grade's 800 ps cases, and the two stress runs (tests-4); gate simulation 24 of 24 | met |
+| RTL assertions and latency bound | no failure | 13 of 13 cases (`make assertions`, tests-2) | 13 of 13 cases (`make assertions-eco`) | 13 of 13 cases at 800 ps and both stress cases (`make assertions-1250`) | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 with the merges run (16 of 20 by the main bench) | 29 of 30 (96.7% by the main bench), 17 of 20 in control; no mutant of the draw falls in the new logic, whose faulty copies the bench fails (tests-3) | 29 of 30, 17 of 20 in control with merges and the two stress runs (tests-4); by the main bench 28 of 30 (93.3%) and 15 of 20 (75%), one fewer than release 1.3 in each | met; release 1.4's main bench below release 1.3's |
+| RTL coverage, lines and branches | 90% each | 99.1%, 98.5% | 99.3%, 98.7% | 99.2%, 98.5% (tests-4, with the stress runs; 98.7%, 98.4% by the main bench) | met |
 | setup, `func` and `shift`, SS/TT/FF, extracted, 5% OCV | no violation | worst +1.2 ps (`func`, SS), +3.8 ps (`shift`, SS) | worst +16.4 ps (`func`, SS), +7.8 ps (`shift`, SS) | worst +2.4 ps (`func`, SS), +187.2 ps (`shift`, SS) | met |
 | hold, both modes, every corner | no violation | worst +4.0 ps (FF, both modes) | worst +4.4 ps (FF, both modes) | worst +5.3 ps (FF, both modes) | met |
 | slew, capacitance | Liberty's limits | met | met | met (worst slew 313.5 ps against 320 ps) | met |
@@ -133,10 +141,13 @@ Open items:
 - Margins are thin: hold +4.0 ps (release 1.2), +4.4 ps (release 1.3) and
   +5.3 ps (release 1.4), `func` setup +1.2 ps in release 1.2 and +2.4 ps
   in release 1.4.
-- Release 1.4's mutants: 28 of 30 and 16 of 20 in control, one fewer than
-  release 1.3 in each draw. Mutants 14 (the pixel credit's held count) and
-  97 (the packet buffer's load condition) survive the 800 ps cases, and
-  the run that lost them has not been found.
+- Release 1.4's mutants by its own bench: 28 of 30 and 15 of 20, one
+  fewer than release 1.3 in each. Mutants 14 (the pixel credit's held
+  count, in the copy for stream 1) and 97 (the packet buffer's load
+  condition) are caught only by the stress runs, which the command's limit
+  of twelve runs keeps out of the main bench. Mutant 14 is caught only
+  with the core slowed to 888.8 ps; no 800 ps stimulus within the
+  specification was found for it (tests-4).
 - The router's own check reports 905 markers on every routed stage of
   release 1.4 that a check on a small box does not repeat. A later routed
   ECO on the grade has not been tried.
@@ -169,7 +180,7 @@ small box (`make router-check`).
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: cases, bench, mutants, coverage, assertion runs and mutant proofs beside synthesis to global placement, the flow checks and the early sign-off on that placement |
+| `make ci` | the test command: cases, bench (releases 1.2, 1.3 and the grade), mutants, coverage, assertion runs and mutant proofs beside synthesis to global placement, the flow checks and the early sign-off on that placement |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make assertions` | the bench built with Verilator `--assert` and the latency checker, on every case, and two inputs that must fail |
 | `make formal` | mutant 90 proved equivalent from a zero start, mutant 99 shown to differ, and a bad input that must give a counterexample |
@@ -187,7 +198,8 @@ small box (`make router-check`).
 | `make check-eco-equiv` | the RS decoders' registers of the ECO's layout and of the patched RTL's synthesis compared by BDD, after a self-test on a changed gate |
 | `make grade-gds`, `grade-STAGE` | the 1.25 GHz grade (release 1.4) in `build/g1250/`, from release 1.3's RTL with the grade's synthesis, floorplan, SDC and flow steps |
 | `make signoff-grade`, `grade-release` | the grade's sign-off with every own check, the router's check and its hand-off views; its release run |
-| `make bench-1250`, `assertions-1250`, `check-cases-1250`, `check-sdc-1250` | the grade's bench and assertion runs on `tests/cases/g1250/`, and the CI checks of its cases and SDC |
+| `make bench-1250`, `assertions-1250`, `check-cases-1250`, `check-sdc-1250` | the grade's bench, and its assertion runs on `tests/cases/g1250/` and the stress cases in `tests/cases/g1250_stress/`; the CI checks of both sets of cases against their generators and of its SDC |
+| `make cases-1250`, `probe-1250` | writes the grade's cases and stress cases; the probe runs that show what the stress cases reach (store read turns, credit waits, lane FIFO occupancy) |
 | `make grade-path-classes CLASS_STAGE=place` | the worst path of each class the grade's plan names, at placement, clock tree, global route or final |
 | `make router-check` | the detailed router's own DRC (`check_drc`) in tiles on each routed stage database, each marker confirmed on a small box; fails on a confirmed marker in the final database |
 | `make check-router-check ROUTER_CHECK_TEST_DB=...`, `check-router-summary` | the router check's tests on a routed database with planted shapes, and its summary's self-test (CI) |
