@@ -96,3 +96,19 @@ grade-handoff: grade-views
 # Release 1.4, on a build that signoff-grade has made
 grade-release:
 	signoff run $(GRADE_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/g1250_release
+
+# ROUTED ECO TRIAL
+# Two dozen buffers on the grade's final database, routed with every net
+# free, and the untouched nets whose wires changed counted
+# (grade/eco_trial.tcl). The trial database stays in its own folder.
+GRADE_TRIAL = $(GRADE_BUILD)/eco_trial
+
+.PHONY: grade-eco-trial
+grade-eco-trial:
+	@test -f $(GRADE_FLOW)/6_final.odb || { echo "grade-eco-trial: no $(GRADE_FLOW)/6_final.odb"; exit 1; }
+	mkdir -p $(GRADE_TRIAL)
+	flock $(ROUTE_LOCK) env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(GRADE_FLOW) FUNC_SDC=$(GRADE_SDC) \
+		TRIAL_INPUT=$(GRADE_FLOW)/6_final.odb TRIAL_OUTPUT=$(GRADE_TRIAL)/6_trial.odb \
+		TRIAL_REPORT=$(GRADE_TRIAL)/trial.txt \
+		$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(GRADE_TRIAL)/trial.log grade/eco_trial.tcl
+	cat $(GRADE_TRIAL)/trial.txt
