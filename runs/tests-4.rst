@@ -197,3 +197,22 @@ Checks of the new files
   hand it failed on that line (``diff`` exit 1); restored, it passed.
 - ``make assertions-1250`` (34 s) passes the twelve grade cases, ``merges``,
   both bad inputs, and ``turns`` and ``credit`` with assertions on.
+
+Release run at da07f80
+----------------------
+
+``make grade-release`` from the clone at da07f80, on g1250-2's build (every
+stage kept by its hash), with the stress runs in the configuration. A
+release counts the design's own bench only, so the extra runs do not run:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 331 s
+           lines 98.676 % (1789 of 1813), branches 98.352 % (537 of 546)
+   PASS  mutants      2 of 2 items passed, 1460 s
+           all 93.333 % (at least 85), 28 of 30; control 75 % (at least 70), 15 of 20
+           survivors 13, 14 (all); 90, 92, 97, 99, 100 (control)
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS galatea_msr_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every other check passed as in g1250-2's release run (1 h 7 min on 8 jobs).

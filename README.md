@@ -70,7 +70,8 @@ check passes on the grade's database, and its hand-off views pass their
 checks. The release run, `signoff run signoff/galatea_msr_1250.toml
 --release` on the same build from the clone at a89002a (the recorded
 figures committed), gave **SIGNOFF PASS, 30 checks**, the record check
-among them. Release 1.4 is signed off by the command.
+among them, and again at da07f80, with the stress runs in the
+configuration (run tests-4). Release 1.4 is signed off by the command.
 
 One target of release 1.4 is met only in part. Mutants 14 and 97, which
 release 1.3's cases catch at 888.8 ps, survived the grade's 800 ps cases.
