@@ -383,3 +383,14 @@ Cells are instances without fill, taps included where the stage has them.
      - n/a
      - n/a
      - tests-4.rst
+   * - eco-trial-1
+     - ed6a99e
+     - 24 buffers on g1250-2's final database, routed with every net free
+     - not judged
+     - not judged
+     - not judged
+     - n/a
+     - 0 router markers after 5 iterations; 127 untouched nets rerouted
+     - 80,191 without fill
+     - n/a
+     - eco-trial-1.rst

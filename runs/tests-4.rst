@@ -215,4 +215,4 @@ release counts the design's own bench only, so the extra runs do not run:
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS galatea_msr_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Every other check passed as in g1250-2's release run (1 h 7 min on 8 jobs).
+Every other check passed as in g1250-2's release run (about 1 h 15 min on 8 jobs).

@@ -87,8 +87,10 @@ against release 1.3's 29 of 30 and 16 of 20 (an own row in
 routed stage of the grade, the router's output included, and none of them
 comes back on a small box around it. They lie on the check's own region
 edges, so the final database passes the confirmed check (run record
-router-check-1). Whether a later routed ECO's router acts on them is not
-yet tested. `make signoff` runs the grade's sign-off after releases 1.2 and 1.3
+router-check-1). A routed ECO of 24 buffers on the final database, every
+net free, routed clean in five iterations and 37 minutes and changed 127
+untouched nets, 56 of them clock nets (run eco-trial-1), where release
+1.2's database needed the fallback route. `make signoff` runs the grade's sign-off after releases 1.2 and 1.3
 (`make signoff-grade`), and `make grade-release` its release run.
 
 
@@ -150,8 +152,10 @@ Open items:
   with the core slowed to 888.8 ps; no 800 ps stimulus within the
   specification was found for it (tests-4).
 - The router's own check reports 905 markers on every routed stage of
-  release 1.4 that a check on a small box does not repeat. A later routed
-  ECO on the grade has not been tried.
+  release 1.4 that a check on a small box does not repeat. A routed ECO
+  trial on the grade (eco-trial-1) routed clean, but the router took up
+  56 clock nets near and above the edits, so any routed ECO needs the
+  clock and lane reports again; the trial's timing was not judged.
 
 RTL freeze holds: an RTL change needs a reason from a report, a review or a
 failing test, named in its commit. The RTL in `rtl/` is release 1.2's; the
@@ -199,6 +203,7 @@ small box (`make router-check`).
 | `make check-eco-equiv` | the RS decoders' registers of the ECO's layout and of the patched RTL's synthesis compared by BDD, after a self-test on a changed gate |
 | `make grade-gds`, `grade-STAGE` | the 1.25 GHz grade (release 1.4) in `build/g1250/`, from release 1.3's RTL with the grade's synthesis, floorplan, SDC and flow steps |
 | `make signoff-grade`, `grade-release` | the grade's sign-off with every own check, the router's check and its hand-off views; its release run |
+| `make grade-eco-trial` | a routed ECO trial of 24 buffers on the grade's final database, counting the untouched nets that the router changes |
 | `make bench-1250`, `assertions-1250`, `check-cases-1250`, `check-sdc-1250` | the grade's bench, and its assertion runs on `tests/cases/g1250/` and the stress cases in `tests/cases/g1250_stress/`; the CI checks of both sets of cases against their generators and of its SDC |
 | `make cases-1250`, `probe-1250` | writes the grade's cases and stress cases; the probe runs that show what the stress cases reach (store read turns, credit waits, lane FIFO occupancy) |
 | `make grade-path-classes CLASS_STAGE=place` | the worst path of each class the grade's plan names, at placement, clock tree, global route or final |
