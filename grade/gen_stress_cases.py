@@ -15,9 +15,9 @@ turns   at 800 ps. Stream 0 sends back-to-back three-code-word packets, so
 credit  at 889 ps, on purpose. All four streams carry 6-bit video with the
         lanes 16 words apart, the most the specification allows. At 800 ps
         a full link leaves the pixel credit about a tenth of the core's
-        cycles spare; at 889 ps it fills them, so the credit decides every
-        take and the lane FIFOs keep no more than their skew and a few
-        words of margin.
+        cycles spare; at 889 ps it fills them, so the credit holds ready
+        words often and the lane FIFOs keep their skew and a few words
+        more.
 
 The generator is release 1.3's tests/gen_cases.py with grade/tests.patch,
 from the grade's source folder (make grade-src).
