@@ -514,6 +514,7 @@ module galatea_msr
 
   // EVENTS
   logic [15:0] event_drops;
+  logic        drops_clear;
 
   msr_event_queue u_events (
     .clk                  (cclk),
@@ -541,6 +542,7 @@ module galatea_msr
     .config_refused       (config_refused),
     .evt_data             (evt_data),
     .evt_valid            (evt_valid),
+    .drops_clear          (drops_clear),
     .event_drops          (event_drops)
   );
 
@@ -601,6 +603,7 @@ module galatea_msr
     .symbol_error_count (symbol_error_count),
     .partial_discard    (partial_discard),
     .event_drops        (event_drops),
+    .drops_clear        (drops_clear),
     .crc_last           (crc_last),
     .frames_ended       (frames_ended),
     .committed_pointer  (store_committed_pointer),

@@ -26,7 +26,7 @@ module msr_ahb_regs
   output logic [10:0]                 request_address,  // haddr[12:2]
   output logic                        request_write,
   output logic                        request_commit,
-  output logic [7:0]                  request_data,     // STORE_RELEASE value
+  output logic [7:0]                  request_data,     // STORE_RELEASE or COUNTER_CLEAR value
   output logic                        shadow_enable,
   output logic [6:0]                  shadow_delay,
   output logic [MAX_STREAMS-1:0][5:0] shadow_start,
@@ -91,6 +91,7 @@ module msr_ahb_regs
   logic       status_space;
   logic       stream_space;
   logic       window_space;
+  logic       clear_space;
   logic [2:0] local_index;
   logic       decode_error;
   logic       core_access;
@@ -103,15 +104,17 @@ module msr_ahb_regs
     status_space  = haddr[15:6] == 10'h004 && haddr[5:2] <= 4'd2;
     stream_space  = haddr[15:6] == 10'h005;
     window_space  = haddr[15:12] == 4'h1 && 32'(haddr[11:10]) < STREAM_COUNT;
+    clear_space   = haddr[15:2] == 14'h0043;
     local_index   = haddr[4:2];
 
     decode_error  = hsize != 3'b010 || haddr[1:0] != 2'b00
-                 || !(local_space || status_space || stream_space || window_space)
+                 || !(local_space || status_space || stream_space || window_space || clear_space)
                  || (hwrite && local_space && local_index == 3'd0)
                  || (hwrite && (status_space || window_space))
-                 || (hwrite && stream_space && haddr[3:2] != 2'd3);
+                 || (hwrite && stream_space && haddr[3:2] != 2'd3)
+                 || (!hwrite && clear_space);
 
-    core_access   = status_space || stream_space || window_space;
+    core_access   = status_space || stream_space || window_space || clear_space;
     commit_write  = hwrite && local_space && local_index == 3'd3;
     local_write   = hwrite && local_space && local_index != 3'd3;
   end
@@ -271,7 +274,11 @@ module msr_ahb_regs
         end
 
         WAIT_ACK: begin
-          if (toggles_agree && response_ok) begin
+          // An answer seen together with the core's reset state is an ERROR,
+          // since the core may have gone into reset before the answer was
+          // taken. Every input of this decision is a synchronizer output or
+          // held by the core, so all of the state takes the same outcome.
+          if (toggles_agree && response_ok && !core_reset_seen) begin
             hreadyout <= 1'b1;
             state     <= IDLE;
             if (!request_write && !request_commit) begin

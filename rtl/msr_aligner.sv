@@ -296,6 +296,7 @@ module msr_aligner
 
   logic                  link_owned;
   logic                  link_word_valid;
+  logic                  link_behind;   // read behind a failed word
   logic                  link_fail;
   logic [LANES-1:0]      link_count_fail;
   logic                  link_marker_fail;
@@ -371,11 +372,11 @@ module msr_aligner
   always_ff @(posedge clk) begin
     if (rst) begin
       link_word_valid <= 1'b0;
-      link_discard    <= 1'b0;
+      link_behind     <= 1'b0;
       link_fail       <= 1'b0;
     end else begin
       link_word_valid <= check_valid;
-      link_discard    <= check_discard | loss_now;
+      link_behind     <= check_discard | loss_now;
       link_fail       <= check_live & (marker_fail | (|count_fail));
     end
   end
@@ -396,8 +397,11 @@ module msr_aligner
     end
   end
 
-  assign link_valid = link_word_valid & (link_header | link_owned);
-  assign loss_now   = link_word_valid & link_fail;
+  // A word that fails its check leaves as discarded, like the reads behind it,
+  // so that the credit charged at its read is returned.
+  assign link_valid   = link_word_valid & (link_header | link_owned);
+  assign link_discard = link_behind | link_fail;
+  assign loss_now     = link_word_valid & link_fail;
 
   // LOCK AND LOSS
   // The clear token follows the last discarded read by one cycle. Nothing
@@ -405,7 +409,7 @@ module msr_aligner
   logic loss_after_one;
   logic loss_after_two;
 
-  assign read_release = drop_now | unpark_now | {LANES{link_word_valid & ~link_discard}};
+  assign read_release = drop_now | unpark_now | {LANES{link_word_valid & ~link_behind}};
   assign read_rewind  = park_now | unpark_now | {LANES{loss_now}};
 
   always_ff @(posedge clk) begin

@@ -12,7 +12,7 @@ module msr_core_regs
   input  logic [10:0]                  request_address,  // haddr[12:2]
   input  logic                         request_write,
   input  logic                         request_commit,
-  input  logic [7:0]                   request_data,     // STORE_RELEASE value
+  input  logic [7:0]                   request_data,     // STORE_RELEASE or COUNTER_CLEAR value
   input  logic                         shadow_enable,
   input  logic [6:0]                   shadow_delay,
   input  logic [MAX_STREAMS-1:0][5:0]  shadow_start,
@@ -47,6 +47,7 @@ module msr_core_regs
   input  logic [3:0]                   symbol_error_count,
   input  logic                         partial_discard,
   input  logic [15:0]                  event_drops,
+  output logic                         drops_clear,
   input  logic [MAX_STREAMS-1:0][47:0] crc_last,
   input  logic [MAX_STREAMS-1:0][15:0] frames_ended,
 
@@ -66,18 +67,20 @@ module msr_core_regs
   logic request_seen_toggle;
   logic ahb_reset_seen;
 
+  // Not reset by rst, so that the core still sees the AHB side's request
+  // toggle while it is in reset
   msr_sync #(.WIDTH(2)) u_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   ({ahb_reset_state, request_toggle}),
     .q   ({ahb_reset_seen, request_seen_toggle})
   );
 
   // RESET STATE AND ECHO
-  // For three cycles after rst the acknowledge toggle copies the request
-  // toggle without acting, so that a request from before the reset is never
-  // carried out. response_ok stays low until a real answer, which turns such
-  // a request into an ERROR on the AHB side.
+  // During rst and for three cycles after it the acknowledge toggle copies the
+  // request toggle without acting, so that a request from before the reset is
+  // never carried out. Such a request is answered with response_ok low, which
+  // the AHB side turns into an ERROR.
   logic [1:0] absorb;
 
   always_ff @(posedge clk) begin
@@ -110,88 +113,98 @@ module msr_core_regs
   logic          access_present;
   logic [31:0]   register_value;
   logic          legal;
+  logic          clear_access;
+  logic [2:0]    counter_clear;
 
   assign access_stream  = access_address[10] ? access_address[9:8] : access_address[3:2];
   assign access_present = 32'(access_stream) < STREAM_COUNT;
+  assign clear_access   = access_address[9:4] == 6'b000100;
 
+  // The answer registers are kept out of rst. They change only at the edge
+  // that flips the acknowledge toggle, so a core reset cannot change a
+  // response that the AHB side is about to take.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    commit_valid     <= 1'b0;
+    config_refused   <= 1'b0;
+    release_valid    <= '0;
+    store_read_start <= '0;
+
+    if (ahb_reset_seen) begin
+      // cancel without acting
       state              <= IDLE;
       acknowledge_toggle <= 1'b0;
-      response_ok        <= 1'b0;
-      response_data      <= '0;
-      commit_valid       <= 1'b0;
-      config_refused     <= 1'b0;
-      release_valid      <= '0;
-      store_read_start   <= '0;
+    end else if (rst || absorb != 2'd0) begin
+      state              <= IDLE;
+      acknowledge_toggle <= request_seen_toggle;
+      if (request_seen_toggle != acknowledge_toggle) begin
+        response_ok <= 1'b0;
+      end
     end else begin
-      commit_valid     <= 1'b0;
-      config_refused   <= 1'b0;
-      release_valid    <= '0;
-      store_read_start <= '0;
-
-      if (ahb_reset_seen) begin
-        // cancel without acting
-        state              <= IDLE;
-        acknowledge_toggle <= 1'b0;
-      end else if (absorb != 2'd0) begin
-        state              <= IDLE;
-        acknowledge_toggle <= request_seen_toggle;
-      end else begin
-        case (state)
-          IDLE: begin
-            if (request_seen_toggle != acknowledge_toggle) begin
-              state <= ACCESS;
-            end
+      case (state)
+        IDLE: begin
+          if (request_seen_toggle != acknowledge_toggle) begin
+            state <= ACCESS;
           end
+        end
 
-          ACCESS: begin
-            if (access_commit) begin
-              state <= CHECK;
-            end else if (access_write) begin
-              release_valid[access_stream] <= access_present;
-              acknowledge_toggle           <= !acknowledge_toggle;
-              response_ok                  <= 1'b1;
-              state                        <= IDLE;
-            end else if (access_address[10]) begin
-              store_read_start[access_stream] <= 1'b1;
-              state                           <= STORE_WAIT;
-            end else begin
-              response_data      <= register_value;
-              acknowledge_toggle <= !acknowledge_toggle;
-              response_ok        <= 1'b1;
-              state              <= IDLE;
-            end
-          end
-
-          CHECK: begin
-            state <= DECIDE;
-          end
-
-          DECIDE: begin
-            commit_valid       <= legal;
-            config_refused     <= !legal;
-            response_data      <= {31'b0, !legal};
+        ACCESS: begin
+          if (access_commit) begin
+            state <= CHECK;
+          end else if (access_write) begin
+            release_valid[access_stream] <= access_present && !clear_access;
+            acknowledge_toggle           <= !acknowledge_toggle;
+            response_ok                  <= 1'b1;
+            state                        <= IDLE;
+          end else if (access_address[10]) begin
+            store_read_start[access_stream] <= 1'b1;
+            state                           <= STORE_WAIT;
+          end else begin
+            response_data      <= register_value;
             acknowledge_toggle <= !acknowledge_toggle;
             response_ok        <= 1'b1;
             state              <= IDLE;
           end
+        end
 
-          STORE_WAIT: begin
-            if (store_read_done[access_stream]) begin
-              response_data      <= access_address[0] ? store_read_data[access_stream][63:32]
-                                                      : store_read_data[access_stream][31:0];
-              acknowledge_toggle <= !acknowledge_toggle;
-              response_ok        <= 1'b1;
-              state              <= IDLE;
-            end
+        CHECK: begin
+          state <= DECIDE;
+        end
+
+        DECIDE: begin
+          commit_valid       <= legal;
+          config_refused     <= !legal;
+          response_data      <= {31'b0, !legal};
+          acknowledge_toggle <= !acknowledge_toggle;
+          response_ok        <= 1'b1;
+          state              <= IDLE;
+        end
+
+        STORE_WAIT: begin
+          if (store_read_done[access_stream]) begin
+            response_data      <= access_address[0] ? store_read_data[access_stream][63:32]
+                                                    : store_read_data[access_stream][31:0];
+            acknowledge_toggle <= !acknowledge_toggle;
+            response_ok        <= 1'b1;
+            state              <= IDLE;
           end
+        end
 
-          default: state <= IDLE;
-        endcase
-      end
+        default: state <= IDLE;
+      endcase
     end
   end
+
+  // COUNTER_CLEAR takes effect at the edge that answers the write, the same
+  // edge at which a STORE_RELEASE write would raise release_valid.
+  always_comb begin
+    counter_clear = 3'b000;
+    if (!rst && !ahb_reset_seen && absorb == 2'd0 && state == ACCESS
+        && !access_commit && access_write && clear_access) begin
+      counter_clear = access_data[2:0];
+    end
+  end
+
+  assign drops_clear = counter_clear[2];
 
   // The held request is copied once the toggle has been seen, so no logic
   // sits on the crossing paths.
@@ -271,10 +284,17 @@ module msr_core_regs
       loss_total  <= '0;
       error_total <= '0;
     end else begin
-      if (loss_count && loss_total != 16'hFFFF) begin
+      // A clear keeps what is counted at its own edge
+      if (counter_clear[0]) begin
+        loss_total <= 16'(loss_count);
+      end else if (loss_count && loss_total != 16'hFFFF) begin
         loss_total <= loss_total + 16'd1;
       end
-      error_total <= error_sum[16] ? 16'hFFFF : error_sum[15:0];
+      if (counter_clear[1]) begin
+        error_total <= 16'(symbol_error_count) + 16'(partial_discard);
+      end else begin
+        error_total <= error_sum[16] ? 16'hFFFF : error_sum[15:0];
+      end
     end
   end
 

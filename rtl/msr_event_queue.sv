@@ -33,6 +33,7 @@ module msr_event_queue
   // configuration events
   input  logic        config_applied,
   input  logic        config_refused,
+  input  logic        drops_clear,
 
   output logic [63:0] evt_data,
   output logic        evt_valid,
@@ -171,7 +172,7 @@ module msr_event_queue
     end else begin
       refused     <= arriving & ~accepted;
       drops_now   <= refused_total;
-      event_drops <= drops_sum[16] ? 16'hFFFF : drops_sum[15:0];
+      event_drops <= drops_clear ? 16'(drops_now) : (drops_sum[16] ? 16'hFFFF : drops_sum[15:0]);
     end
   end
 

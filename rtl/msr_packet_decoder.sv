@@ -103,6 +103,7 @@ module msr_packet_decoder
   logic [31:0]        a_time;
   logic [1:0][63:0]   a_code;
   logic [7:0]         a_return;
+  logic               a_partial;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -111,11 +112,14 @@ module msr_packet_decoder
       a_end    <= 1'b0;
       a_clear  <= 1'b0;
       a_return <= '0;
+      a_partial <= 1'b0;
     end else begin
       a_valid  <= slot_valid;
       a_start  <= slot_valid && packet_start;
       a_end    <= slot_valid && packet_end;
       a_clear  <= clear_streams;
+      // symbols of an unfinished code word left at the SPE
+      a_partial <= slot_valid && packet_end && symbol_total[1:0] != 2'd0;
       // 13 payload bits for each discarded symbol
       if (clear_streams) begin
         a_return <= 8'(held_total) * 8'd13;
@@ -161,6 +165,7 @@ module msr_packet_decoder
   logic [3:0]  b_needed;
   logic [31:0] b_time;
   logic [7:0]  b_return;
+  logic        b_partial;
 
   logic        c_valid;
   logic        c_start;
@@ -173,6 +178,7 @@ module msr_packet_decoder
   logic        c_fits;
   logic [31:0] c_time;
   logic [7:0]  c_return;
+  logic        c_partial;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -181,22 +187,26 @@ module msr_packet_decoder
       b_end    <= 1'b0;
       b_clear  <= 1'b0;
       b_return <= '0;
+      b_partial <= 1'b0;
       c_valid  <= 1'b0;
       c_start  <= 1'b0;
       c_end    <= 1'b0;
       c_clear  <= 1'b0;
       c_return <= '0;
+      c_partial <= 1'b0;
     end else begin
       b_valid  <= a_valid;
       b_start  <= a_start;
       b_end    <= a_end;
       b_clear  <= a_clear;
       b_return <= a_return;
+      b_partial <= a_partial;
       c_valid  <= b_valid;
       c_start  <= b_start;
       c_end    <= b_end;
       c_clear  <= b_clear;
       c_return <= b_return;
+      c_partial <= b_partial;
     end
   end
 
@@ -206,17 +216,18 @@ module msr_packet_decoder
   assign length_entries = 4'((8'd13 * (8'(a_arg[3:0]) + 8'd1) + 8'd15) >> 4);
 
   // FREE SPACE
-  // The check reads next_base a cycle before the start word uses it. Starts of
-  // one stream are at least two words apart, so the only update it can miss is
-  // a finish, which lowers next_base and only understates the space.
+  // The check runs at stage b, a cycle before the start word uses it. A
+  // finish of the same stream at stage c lowers next_base at the end of that
+  // cycle, so the check takes the end pointer that the finish writes. A start
+  // of the same stream cannot be at stage c, since a word holds one SPS or
+  // SPE, and a clear never meets a start (asserted below).
   logic [MAX_STREAMS-1:0][7:0] next_base;
+  logic [7:0]                  base_used;
+  logic [7:0]                  pointer_used;
+  logic [2:0][7:0]             finish_used;
+  logic                        finish_here;
   logic [7:0]                  used_entries;
   logic [7:0]                  free_entries;
-
-  always_comb begin
-    used_entries = next_base[b_stream] - read_pointer[b_stream];
-    free_entries = 8'd128 - used_entries;
-  end
 
   always_ff @(posedge clk) begin
     b_stream <= a_stream;
@@ -325,7 +336,9 @@ module msr_packet_decoder
     accepted           = c_start ? start_accepted : continue_accepted;
     room_next          = (c_start ? {1'b0, c_arg[3:0]} + 5'd1 : room_words) - 5'(accepted);
     excess             = c_words - accepted;
-    overlong_next      = now_overlong || (now_open && excess != 2'd0);
+    overlong_next      = now_overlong
+                       || (now_open && excess != 2'd0)
+                       || (now_open && c_partial && room_next == 5'd0);
     words_next         = now_words + 5'(accepted);
     corrected_next     = now_corrected
                        + 5'(accepted >= 2'd1 && c_corrected[0])
@@ -394,6 +407,19 @@ module msr_packet_decoder
     end_pointer = end_candidate[continue_accepted];
     // what is left of the reserve after the header and the padding
     end_return  = !finish ? 8'd0 : flush ? {2'b00, continue_total[3:0], 2'b00} : 8'd64;
+  end
+
+  // free space at stage b, after a finish at stage c
+  always_comb begin
+    base_used    = next_base[b_stream] - read_pointer[b_stream];
+    pointer_used = pointer_state[c_stream] - read_pointer[b_stream];
+    for (int a = 0; a < 3; a++) begin
+      finish_used[a] = pointer_used + 8'(total_candidate[a][5:4])
+                     + 8'(total_candidate[a][3:0] != 4'd0);
+    end
+    finish_here  = finish && c_stream == b_stream;
+    used_entries = finish_here ? finish_used[continue_accepted] : base_used;
+    free_entries = 8'd128 - used_entries;
   end
 
   // RETURNED BITS
@@ -660,6 +686,7 @@ module msr_packet_decoder
     if (!rst) begin
       packed_above_count_zero: assert (!slot_valid || (packet_data >> {packet_count, 4'b0000}) == '0);
       clear_without_word: assert (!(clear_streams && slot_valid));
+      clear_apart_from_start: assert (!(c_clear && b_valid && b_start));
       one_word_after_start: assert (!(c_valid && c_start && c_words == 2'd2));
       stream_in_range: assert (!slot_valid || 32'(slot_stream) < STREAM_COUNT);
     end
