@@ -147,13 +147,17 @@ Pixel word
    * - ``[245:243]``
      - pixel count, 0 to 4; pixels at and above the count are zero
    * - ``[246]``
-     - line start: pixel 0 is the first pixel of a line
+     - line start: pixel 0 is the first pixel of a line. A line with no
+       whole pixel gives one word with a pixel count of zero and both line
+       start and line end set
    * - ``[247]``
      - line end: the last pixel of a line is in this word or came before it
    * - ``[248]``
      - frame start: set with line start on the first line of a frame
    * - ``[249]``
-     - frame end: set with line end when the line ended the frame
+     - frame end: set with line end when the line ended the frame, or
+       alone in a word with a pixel count of zero when the frame ends in
+       blanking
    * - ``[250]``
      - YCbCr 4:4:4 (clear: RGB)
    * - ``[253:251]``
@@ -173,7 +177,8 @@ Every pixel leaves at most 13 + ``delay`` core cycles after the FIFO read of
 the link word that completed it. With ``timestamp`` driven by a count of
 ``cclk`` edges, a word loaded into ``pix_data`` at the edge numbered ``t``
 satisfies ``t - timestamp_field <= 13 + delay``. Words made while the output
-is disabled are discarded.
+is disabled are discarded, and so are words still in the rings when a
+disable takes effect.
 
 Events
 ------
@@ -261,12 +266,13 @@ read of a write-only one is answered with the two-cycle ERROR response
 
 Registers in the AHB domain answer with no wait states. Core-side registers
 and the packet store window are reached through a request and acknowledge
-handshake, one access at a time. With the functional clocks such an access
-holds ``hreadyout`` low for at most 10 ``hclk`` cycles, or at most 16 for the
-first one after ``hresetn``, and it ends with ERROR while the core is in
-reset. The bound allows eight ``hclk`` cycles and four core cycles,
-so with other clock ratios the bound is 8 + 4r and 14 + 8r ``hclk`` cycles,
-where r is the core clock period over the ``hclk`` period.
+handshake, one access at a time, and such an access ends with ERROR while
+the core is in reset. It holds ``hreadyout`` low for at most 5 + 14r
+``hclk`` cycles, or 12 + 22r for the first one after ``hresetn``, where r is
+the core clock period over the ``hclk`` period. With the functional clocks
+(r = 0.222) that is 8 and 16 cycles. The longest access is a store window
+read that waits four core cycles for the port, and the bound lets each
+synchronizer take one cycle more than its two flops.
 
 Register map
 ~~~~~~~~~~~~
@@ -304,8 +310,9 @@ Register map
      - AHB
      - 0
      - write ``[0]`` = 1: commit the shadow configuration; read: ``[0]``
-       last commit refused, ``[1]`` a commit was accepted since reset,
-       ``[31:16]`` accepted commits
+       last commit refused, ``[1]`` a commit was accepted since ``hresetn``,
+       ``[31:16]`` accepted commits, modulo 65536. ``rst_n`` leaves
+       ``COMMIT`` as it is
    * - ``0x010 + 4*s``
      - ``STREAM_CFG[s]``
      - RW
@@ -353,7 +360,8 @@ Register map
      - RO
      - core
      - 0
-     - ``[15:0]`` last frame's CRC of component 2, ``[31:16]`` frames ended
+     - ``[15:0]`` last frame's CRC of component 2, ``[31:16]`` frames ended,
+       modulo 65536
    * - ``0x148 + 16*s``
      - ``STORE_PTR[s]``
      - RO
@@ -377,7 +385,8 @@ Register map
        ``s``'s packet store
 
 ``s`` runs from 0 to 3. For a stream at or above ``STREAM_COUNT`` the
-core-side registers read zero and its store window answers ERROR.
+core-side registers read zero and its store window answers ERROR. Bits not
+listed read as zero, and writes to them are ignored.
 
 Counter clear
 ~~~~~~~~~~~~~
@@ -447,7 +456,9 @@ Where requests meet
   accepts at core edge ``k`` takes effect at the first word 0 whose slot
   lookup comes after edge ``k``; the word 0 already past that stage keeps the
   old table for its whole transport packet. ``STATUS[1]`` is set from the
-  accepting edge until that word 0.
+  accepting edge until that word 0. Commits accepted before the same word 0
+  send one configuration event with ``[0]`` = 1 there, and the last one's
+  table is used.
 - **AHB store read against decoder writes.** The write buffer has the store
   port first. A read that has waited four core cycles takes the port next,
   and the write credit holds the aligner meanwhile, so no packet is lost and
@@ -486,13 +497,16 @@ Where requests meet
   is still waiting when that state arrives is cancelled without effect, and
   a read has no effect in either case.
 
-  With the functional clocks, a write whose request the AHB side issues at
-  an ``hclk`` edge before the one that samples ``hresetn`` low is always
-  carried out. The core carries it out at most four core cycles (about
-  3.6 ns) after the request toggle changes. The AHB reset state changes one
-  ``hclk`` cycle (4 ns) after the toggle and cannot stop the core access
-  sequence sooner than two core cycles after that. At other clock ratios
-  either outcome can occur.
+  A write's request is issued at the ``hclk`` edge after the one that
+  samples its address phase, unless the slave is still waiting for the
+  acknowledge of an earlier access or for the resynchronization after
+  ``hresetn``. With the functional clocks, a write whose request the AHB
+  side issues at an ``hclk`` edge before the one that samples ``hresetn``
+  low is always carried out. The core carries it out at most four core
+  cycles (about 3.6 ns) after the request toggle changes. The AHB reset
+  state changes one ``hclk`` cycle (4 ns) after the toggle and cannot stop
+  the core access sequence sooner than two core cycles after that. At other
+  clock ratios either outcome can occur.
 
   This holds for ``COUNTER_CLEAR``, ``STORE_RELEASE`` and ``COMMIT`` alike.
   The rule is a correction in release 1.3. The interface of earlier
