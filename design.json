@@ -79,26 +79,27 @@
   "bench": {
     "top": "galatea_msr_tb",
     "files": [
-      "tb/galatea_msr_tb.sv"
+      "build/src/tb/galatea_msr_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/src/tests/cases",
+      "tests/cases/corner"
     ],
     "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=sustain",
-      "+test=formats",
-      "+test=frames",
-      "+test=packets",
-      "+test=store",
-      "+test=payload",
-      "+test=resets",
-      "+test=lanestop",
-      "+test=lanes",
-      "+test=fill",
-      "+test=slowcore"
+      "+test=workload +cases=build/src/tests/cases/",
+      "+test=sustain +cases=build/src/tests/cases/",
+      "+test=formats +cases=build/src/tests/cases/",
+      "+test=frames +cases=build/src/tests/cases/",
+      "+test=packets +cases=build/src/tests/cases/",
+      "+test=store +cases=build/src/tests/cases/",
+      "+test=payload +cases=build/src/tests/cases/",
+      "+test=resets +cases=build/src/tests/cases/",
+      "+test=lanestop +cases=build/src/tests/cases/",
+      "+test=lanes +cases=build/src/tests/cases/",
+      "+test=fill +cases=build/src/tests/cases/",
+      "+test=slowcore +cases=build/src/tests/cases/"
     ],
     "timescale": "1ns/1ps"
   },

@@ -12,10 +12,9 @@ Hand-off views
 
 ``make views`` writes every view into ``build/flow/views`` from the routed
 database of the flow. Each timing model is written in a session of its own,
-at its own corner. Release 1.3's views, with ``COUNTER_CLEAR``, come from
-the ECO's database into ``build/eco/flow/views`` by ``make eco-views``, with
-the same files and the same ports, pins and outline as release 1.2 (run
-signoff-6).
+at its own corner. The 1.25 GHz grade's views come from its own database
+into ``build/g1250/flow/views`` by ``make grade-views``, with the same files
+and the same ports, pins and outline.
 
 .. list-table::
    :header-rows: 1

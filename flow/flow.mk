@@ -16,8 +16,10 @@ FUNC_SCAN_SDC ?= constraints/galatea_msr_func_scan.sdc
 # the extra inputs of its synthesis and floorplan stages, and the period that
 # synthesis maps for. Empty, the stages and their input hashes are release
 # 1.2's.
-FLOORPLAN_TCL   ?= flow/floorplan.tcl
-FLOORPLAN_EXTRA ?=
+# The die is given (grade/footprint.json), so that the block and the 1.25 GHz
+# grade keep one footprint whatever their synthesized area
+FLOORPLAN_TCL   ?= grade/floorplan.tcl
+FLOORPLAN_EXTRA ?= grade/floorplan.tcl grade/footprint.json
 SYNTH_EXTRA     ?=
 ORFS_SYNTH_VARS ?=
 # A grade may also replace the shift session of the clock tree stage, and add

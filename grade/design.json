@@ -1,35 +1,35 @@
 {
   "top": "galatea_msr",
   "files": [
-    "build/eco/src/rtl/msr_pkg.sv",
-    "build/eco/src/rtl/msr_sync.sv",
-    "build/eco/src/rtl/msr_reset_sync.sv",
-    "build/eco/src/rtl/msr_clock_gate.sv",
-    "build/eco/src/rtl/msr_clock_mux.sv",
-    "build/eco/src/rtl/msr_ram_fifo.sv",
-    "build/eco/src/rtl/msr_ram_ring.sv",
-    "build/eco/src/rtl/msr_ram_packet.sv",
-    "build/eco/src/rtl/msr_lane_capture.sv",
-    "build/eco/src/rtl/msr_lane_fifo.sv",
-    "build/eco/src/rtl/msr_slot_table.sv",
-    "build/eco/src/rtl/msr_aligner.sv",
-    "build/eco/src/rtl/msr_symbol_compactor.sv",
-    "build/eco/src/rtl/msr_slot_demux.sv",
-    "build/eco/src/rtl/msr_pixel_credit.sv",
-    "build/eco/src/rtl/msr_unpacker.sv",
-    "build/eco/src/rtl/msr_pixel_funnel.sv",
-    "build/eco/src/rtl/msr_frame_crc.sv",
-    "build/eco/src/rtl/msr_delay_ring.sv",
-    "build/eco/src/rtl/msr_output_stage.sv",
-    "build/eco/src/rtl/msr_rs_decoder.sv",
-    "build/eco/src/rtl/msr_packet_buffer.sv",
-    "build/eco/src/rtl/msr_packet_credit.sv",
-    "build/eco/src/rtl/msr_packet_decoder.sv",
-    "build/eco/src/rtl/msr_packet_store.sv",
-    "build/eco/src/rtl/msr_event_queue.sv",
-    "build/eco/src/rtl/msr_core_regs.sv",
-    "build/eco/src/rtl/msr_ahb_regs.sv",
-    "build/eco/src/rtl/galatea_msr.sv"
+    "rtl/msr_pkg.sv",
+    "rtl/msr_sync.sv",
+    "rtl/msr_reset_sync.sv",
+    "rtl/msr_clock_gate.sv",
+    "rtl/msr_clock_mux.sv",
+    "rtl/msr_ram_fifo.sv",
+    "rtl/msr_ram_ring.sv",
+    "rtl/msr_ram_packet.sv",
+    "rtl/msr_lane_capture.sv",
+    "rtl/msr_lane_fifo.sv",
+    "rtl/msr_slot_table.sv",
+    "rtl/msr_aligner.sv",
+    "rtl/msr_symbol_compactor.sv",
+    "rtl/msr_slot_demux.sv",
+    "rtl/msr_pixel_credit.sv",
+    "rtl/msr_unpacker.sv",
+    "rtl/msr_pixel_funnel.sv",
+    "rtl/msr_frame_crc.sv",
+    "rtl/msr_delay_ring.sv",
+    "rtl/msr_output_stage.sv",
+    "rtl/msr_rs_decoder.sv",
+    "rtl/msr_packet_buffer.sv",
+    "rtl/msr_packet_credit.sv",
+    "rtl/msr_packet_decoder.sv",
+    "rtl/msr_packet_store.sv",
+    "rtl/msr_event_queue.sv",
+    "rtl/msr_core_regs.sv",
+    "rtl/msr_ahb_regs.sv",
+    "rtl/galatea_msr.sv"
   ],
   "inc": [],
   "clocks": [
@@ -79,12 +79,13 @@
   "bench": {
     "top": "galatea_msr_tb",
     "files": [
-      "build/eco/src/tb/galatea_msr_tb.sv"
+      "build/src/tb/galatea_msr_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases/g1250",
-      "tests/cases/g1250_stress"
+      "tests/cases/g1250_stress",
+      "tests/cases/g1250_corner"
     ],
     "seconds": 10,
     "plusargs": [
@@ -104,7 +105,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/msr_model.py",
+  "model": "model/msr_model.py",
   "macros": [
     "fakeregfile_32x46",
     "fakeregfile_128x64",

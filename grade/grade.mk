@@ -1,9 +1,8 @@
-# THE 1.25 GHz GRADE (release 1.4)
-# Release 1.3's RTL (the released RTL with eco/rtl.patch, from eco-src),
-# synthesized and implemented in full at cclk 800 ps in its own build folder,
-# by release 1.2's flow with these changes: the grade's functional SDC, a
-# synthesis mapped for 800 ps, the floorplan taken as given from release
-# 1.2's die (grade/floorplan.tcl), the falling-edge flops' scan enable split
+# THE 1.25 GHz GRADE
+# The RTL of rtl/, synthesized and implemented in full at cclk 800 ps in its
+# own build folder, by the block's flow with these changes: the grade's functional SDC, a
+# synthesis mapped for 800 ps, the floorplan taken as given from the
+# 1.125 GHz block's die (grade/floorplan.tcl), the falling-edge flops' scan enable split
 # from the rest before shift repair (grade/shift.tcl), and after global
 # route and hold repair a clock slew pass at the typical corner and a second
 # electrical repair, each followed by the fast hold passes again.
@@ -16,7 +15,6 @@ GRADE_CONFIG := signoff/galatea_msr_1250.toml
 GRADE_PERIOD_PS := 800
 
 GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) FUNC_SDC=$(GRADE_SDC) \
-	RTL_FILES="$(ECO_SRC)/rtl/msr_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v /msr_pkg.sv | sort | tr '\n' ' ')" \
 	FLOORPLAN_TCL=grade/floorplan.tcl FLOORPLAN_EXTRA="grade/floorplan.tcl grade/footprint.json" \
 	SYNTH_EXTRA=$(GRADE_SDC) \
 	ORFS_SYNTH_VARS="ABC_CLOCK_PERIOD_IN_PS=$(GRADE_PERIOD_PS) SDC_FILE=$(abspath $(GRADE_SDC))" \
@@ -28,16 +26,16 @@ GRADE_STAGES = synth floorplan gpl place cts grt route final gds
 
 .PHONY: $(addprefix grade-,$(GRADE_STAGES)) check-sdc-1250
 
-$(addprefix grade-,$(GRADE_STAGES)): grade-%: eco-src
+$(addprefix grade-,$(GRADE_STAGES)): grade-%:
 	$(MAKE) --no-print-directory $* $(GRADE_VARS)
 
-# The grade's functional SDC must be release 1.2's with only the period and
-# the read-pointer bound changed (specification, Release 1.4, Constraints).
+# The grade's functional SDC must be the block's with only the period and
+# the read-pointer bound changed (specification, The 1.25 GHz grade).
 check-sdc-1250:
 	$(PYTHON) grade/check_sdc.py --base constraints/galatea_msr_func.sdc --grade $(GRADE_SDC) --self-test
 
 # SIGN-OFF OF THE GRADE
-# The command's checks against release 1.2's floorplan database, then every
+# The command's checks against the block's floorplan database, then every
 # own check on the grade's final database, the worst path of each class,
 # and the hand-off views with their checks. Each runs even when an earlier
 # one failed, and the target fails if any did.
@@ -93,7 +91,7 @@ grade-check-views:
 grade-handoff: grade-views
 	$(MAKE) --no-print-directory grade-check-views
 
-# Release 1.4, on a build that signoff-grade has made
+# The grade's release run, on a build that signoff-grade has made
 grade-release:
 	signoff run $(GRADE_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/g1250_release
 

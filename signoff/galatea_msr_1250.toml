@@ -8,7 +8,7 @@ odb = "build/g1250/flow/6_final.odb"
 gds = "build/g1250/flow/6_final.gds"
 
 # DROP-IN FOOTPRINT
-# The grade is a full build, so only the footprint is held to release 1.2's
+# The grade is a full build, so only the footprint is held to the 1.125 GHz block's
 # floorplan database.
 [frozen]
 start = "build/flow/2_floorplan.odb"
@@ -110,11 +110,14 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizers, and rst_n is then timed as an input against cclk"
 
-# The merges run on the grade's cases, and the grade's two stress cases
-# (specification, Release 1.4, Cases of the grade). The main bench holds the
+# The merges run on the grade's cases, the grade's two stress cases
+# (specification, The 1.25 GHz grade, Cases of the grade) and the corner cases
+# at 800 ps (specification, Releases, Corner cases). The main bench holds the
 # twelve runs that the command allows.
 [[extra_bench]]
 top = "galatea_msr_tb"
-files = ["build/eco/src/tb/galatea_msr_tb.sv"]
+files = ["build/src/tb/galatea_msr_tb.sv"]
 plusargs = ["+test=merges +cases=tests/cases/g1250/", "+test=turns +cases=tests/cases/g1250_stress/",
-            "+test=credit +cases=tests/cases/g1250_stress/"]
+            "+test=credit +cases=tests/cases/g1250_stress/", "+test=failword +cases=tests/cases/g1250_corner/",
+            "+test=fitafter +cases=tests/cases/g1250_corner/", "+test=overlong +cases=tests/cases/g1250_corner/",
+            "+test=answerreset +cases=tests/cases/g1250_corner/"]
