@@ -394,3 +394,14 @@ Cells are instances without fill, taps included where the stage has them.
      - 80,191 without fill
      - n/a
      - eco-trial-1.rst
+   * - tests-5
+     - 6c49b14, b5afce4
+     - four RTL faults mended; their corner cases fail before the mend and pass after it at both clocks; the response check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tests-5.rst
