@@ -22,17 +22,21 @@ FLOORPLAN_TCL   ?= grade/floorplan.tcl
 FLOORPLAN_EXTRA ?= grade/floorplan.tcl grade/footprint.json
 SYNTH_EXTRA     ?=
 ORFS_SYNTH_VARS ?=
-# A grade may also replace the shift session of the clock tree stage, and add
-# sessions after the hold passes of the global-route stage (each a Tcl
-# script), followed by more hold passes. CTS_EXTRA and GRT_EXTRA name the
-# files that those scripts source, for the stages' input hashes.
-SHIFT_TCL          ?= flow/shift.tcl
-CTS_EXTRA          ?=
-GRT_FINISH_TCL     ?=
+# The shift session of the clock tree stage splits the falling-edge lane
+# flops' scan enable off the main tree (grade/shift.tcl), without which
+# lane 3's SE pins missed shift setup by 112.9 ps at global route. After the
+# hold passes of the global-route stage come sessions of their own (each a
+# Tcl script), followed by more hold passes: the block cuts the long scan
+# input links (flow/scan_in_links.tcl), and the grade names its own.
+# CTS_EXTRA and GRT_EXTRA name the files that those scripts source, for the
+# stages' input hashes.
+SHIFT_TCL          ?= grade/shift.tcl
+CTS_EXTRA          ?= grade/scan_enable.tcl
+GRT_FINISH_TCL     ?= flow/scan_in_links.tcl
 GRT_EXTRA          ?=
-HOLD_PASSES_FINISH ?=
+HOLD_PASSES_FINISH ?= func:fast shift:fast
 # A session on the ECO's database ahead of the final views
-FINAL_PRE_TCL      ?=
+FINAL_PRE_TCL      ?= grade/names.tcl
 
 ORFS_WORK    := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/galatea_msr/base
