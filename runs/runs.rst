@@ -405,3 +405,25 @@ Cells are instances without fill, taps included where the stage has them.
      - n/a
      - n/a
      - tests-5.rst
+   * - g1250-3
+     - 6c49b14 RTL, 61d58ad flow
+     - the 1.25 GHz grade of release 1.5 to GDS from an empty build folder, recorded sign-off (SIGNOFF PASS, 29 checks), own checks, router check, views
+     - +2.8 (func SS), +186.8 (shift SS), sign-off
+     - 0.0
+     - +5.1 (FF, ``shift``)
+     - 0
+     - 0 router markers after 7 passes, 0 DRC
+     - 80,391 without fill
+     - 10,713
+     - g1250-3.rst
+   * - signoff-7
+     - 6c49b14 RTL, 66960ac flow
+     - release 1.5 at 1.125 GHz to GDS from an empty build folder (die given, grade's shift session, scan input links cut), recorded sign-off (SIGNOFF PASS, 28 checks), own checks, views
+     - +3.5 (func SS), +180.2 (shift SS), sign-off
+     - 0.0
+     - +4.9 (FF, both modes)
+     - 0
+     - 0 router markers after 7 passes, 0 DRC
+     - 80,396 without fill
+     - 10,705
+     - signoff-7.rst
