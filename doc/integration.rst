@@ -294,8 +294,8 @@ check-model-cases`` feeds it four bad inputs, each of which must fail: the
 slow pair against the fast block, the ``_max`` file read for both sides,
 and the east outputs' early arcs moved 3 ps later and 10 ps earlier.
 
-On the released block of signoff-5, ``make check-views`` passed both
-corners, every interface within 0.01 ps of the derated block. On the
+On the block of signoff-7 and the grade of g1250-3, ``make check-views``
+passed both corners, every interface within 0.01 ps of the derated block. On the
 routed database of rc-1 with its own extraction (run views-2), both pairs
 passed as well: every port of the four interfaces agreed with
 the block within 0.001 ps at both corners, and each of the four bad inputs
@@ -309,8 +309,8 @@ so no input carries more wire than the few microns to that buffer. The
 arcs are still taken at the transition of the budget's driver, and the
 block's port buffers slow with a slower input transition, which one value
 per arc cannot follow. With an INVx1 at every data input (the clock inputs
-keep the budget's BUFx2), the models of release 1.2 read better than the
-derated block by at most (setup / hold, run views-3):
+keep the budget's BUFx2), the block's models read better than the
+derated block by at most (setup / hold, run signoff-7):
 
 .. list-table::
    :header-rows: 1
@@ -321,15 +321,18 @@ derated block by at most (setup / hold, run views-3):
      - east
      - AHB
    * - slow
-     - 1.8 / 0.8 ps
-     - 4.1 / 0.4 ps
+     - 0.7 / 0.0 ps
+     - 3.2 / 0.0 ps
      - 0.0 / 0.0 ps
-     - 3.3 / 0.6 ps
+     - 3.0 / 0.5 ps
    * - fast
-     - 0.4 / 0.4 ps
-     - 1.4 / 0.1 ps
+     - 0.3 / 0.1 ps
+     - 1.4 / 0.0 ps
      - 0.0 / 0.0 ps
      - 1.1 / 0.2 ps
+
+The grade's read up to 4.1 ps better (timestamp setup, slow corner, run
+g1250-3).
 
 ``make check-models`` holds this weak-driver case to 5 ps. Release 1.1's
 models fail it at the slow corner, 9.3 ps better than the block at
