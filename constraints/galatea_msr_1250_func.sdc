@@ -1,7 +1,8 @@
-# Functional-mode constraints of the 1.25 GHz grade (release 1.4). They are
-# release 1.2's functional constraints with two changes, which CI holds to
+# Functional-mode constraints of the 1.25 GHz grade. They are the block's
+# functional constraints with two changes, which CI holds to
 # (make check-sdc-1250): cclk at 800 ps, and a tighter bound on the Gray read
-# pointers that cclk launches (specification, Release 1.4, Crossings at 800 ps).
+# pointers that cclk launches (specification, The 1.25 GHz grade, Crossings
+# at 800 ps).
 # The scan ports' functional budgets follow the period (40%) as before.
 # CLOCKS
 set cclk_period 800

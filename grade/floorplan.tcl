@@ -1,14 +1,14 @@
-# Floorplan of the 1.25 GHz grade (release 1.4): release 1.2's floorplan
+# Floorplan of the block and of the 1.25 GHz grade: release 1.2's floorplan
 # script with the die given, not sized from the synthesized area.
 #
 # flow/floorplan.tcl sizes the die from the cell area and rounds its height up
 # to the 2.16 um grid. Release 1.2's die leaves about 26 um2 of cell budget,
-# so a larger 800 ps synthesis would step the die up one grid and move every
-# pin (design review G1). Here initialize_floorplan takes release 1.2's die
-# and core from grade/footprint.json; the macro places, pins, grid, fences and
-# taps then follow from that die by the same script, and the sign-off's
-# frozen table compares ports, pins, pin order and outline with release 1.2's
-# floorplan database.
+# so a larger synthesis steps the die up one grid and moves every pin (design
+# review G1; the netlist of release 1.5 did, to 267.84 x 133.92 um). Here
+# initialize_floorplan takes release 1.2's die and core from
+# grade/footprint.json; the macro places, pins, grid, fences and taps then
+# follow from that die by the same script, and the grade's sign-off compares
+# ports, pins, pin order and outline with the block's floorplan database.
 #
 # Before the floorplan is made, the synthesized area is checked against the
 # cell budget of the given core: cells grown by the script's allowance plus

@@ -1,6 +1,7 @@
-# The grade's shift session of the clock tree stage: release 1.2's
-# (flow/shift.tcl) with the falling-edge flops' scan enable split off first
-# (grade/scan_enable.tcl) and that branch's wire from the port repaired.
+# The shift session of the clock tree stage, for the block and the grade:
+# release 1.2's (flow/shift.tcl) with the falling-edge flops' scan enable
+# split off first (grade/scan_enable.tcl) and that branch's wire from the
+# port repaired.
 source flow/load.tcl
 source flow/clock.tcl
 source grade/scan_enable.tcl

@@ -147,7 +147,39 @@ they read better by at most 4.07 ps (timestamp setup, slow corner), 2.47
 Router check
 ------------
 
-``make router-check`` (in ``make signoff-grade``) found 908 markers on
-``5_2_route_unfilled`` and 908 on ``5_route``, none of them confirmed on a
-small box, at about 30 minutes a stage on 4 threads. Its runs on
-``6_eco`` and ``6_final`` had not ended when this record was written.
+``make router-check`` (in ``make signoff-grade``) found 908 markers on each
+of ``5_2_route_unfilled``, ``5_route``, ``6_eco`` and ``6_final``, none of
+them confirmed on a small box, at about 30 minutes a stage on 4 threads:
+``router check: PASS, 6_final has no confirmed markers (908 found, 908
+unconfirmed)``.
+
+Worst path by class
+-------------------
+
+``make grade-path-classes CLASS_STAGE=final`` (SPEF, slow corner, ``func``):
+bit-offset loop +118.7 ps, funnel +2.8 (``u_unpacker.issue_offset[5]`` to
+``u_funnel.coarse_bits[143]``, the worst of all), ring read ports to the
+east bus +113.9, CRC +7.9, input ports +82.2, output ports +185.8,
+crossings into ``cclk`` +472.2, out of ``cclk`` +149.3 (``response_ok`` to
+``commit_total[15]``), scan links and ports +37.4 (``scan_in[4]`` to
+``u_ahb_regs.request_address[9]``).
+
+Release run
+-----------
+
+``make grade-release SIGNOFF_JOBS=8`` at d577f37, on this build:
+
+.. code-block:: text
+
+   PASS  coverage     lines 98.681 % (1795 of 1819), branches 98.358 % (539 of 548)
+   PASS  mutants      all 93.333 % (at least 85), 28 of 30; control 75 % (at least 70), 15 of 20
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS galatea_msr_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The views were checked by ``make grade-handoff`` run on its own; the
+second copy that ``make signoff-grade`` started after the router check was
+stopped at its model checks, and their first two had passed.
+
+After these runs the comments of ``constraints/galatea_msr_1250_func.sdc``,
+``grade/floorplan.tcl`` and ``grade/shift.tcl`` were brought up to date,
+with no command changed.

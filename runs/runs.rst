@@ -407,7 +407,7 @@ Cells are instances without fill, taps included where the stage has them.
      - tests-5.rst
    * - g1250-3
      - 6c49b14 RTL, 61d58ad flow
-     - the 1.25 GHz grade of release 1.5 to GDS from an empty build folder, recorded sign-off (SIGNOFF PASS, 29 checks), own checks, router check, views
+     - the 1.25 GHz grade of release 1.5 to GDS from an empty build folder, recorded sign-off (SIGNOFF PASS, 29 checks), own checks, router check, views; release run SIGNOFF PASS, 30 checks
      - +2.8 (func SS), +186.8 (shift SS), sign-off
      - 0.0
      - +5.1 (FF, ``shift``)
@@ -418,7 +418,7 @@ Cells are instances without fill, taps included where the stage has them.
      - g1250-3.rst
    * - signoff-7
      - 6c49b14 RTL, 66960ac flow
-     - release 1.5 at 1.125 GHz to GDS from an empty build folder (die given, grade's shift session, scan input links cut), recorded sign-off (SIGNOFF PASS, 28 checks), own checks, views
+     - release 1.5 at 1.125 GHz to GDS from an empty build folder (die given, grade's shift session, scan input links cut), recorded sign-off (SIGNOFF PASS, 28 checks), own checks, views; release run SIGNOFF PASS, 29 checks
      - +3.5 (func SS), +180.2 (shift SS), sign-off
      - 0.0
      - +4.9 (FF, both modes)

@@ -160,8 +160,22 @@ with an INVx1 at every data input they read better by at most 3.21 ps
 (timestamp setup, fast), inside the 5 ps that ``make check-models``
 allows.
 
-Not run
--------
+Release run
+-----------
 
-The release run (``make release``, which allows nothing open and compares
-the recorded figures) was not run on this build.
+``make release SIGNOFF_JOBS=6`` at d577f37, on this build, with the
+recorded figures committed. A release counts the design's own bench only:
+
+.. code-block:: text
+
+   PASS  coverage     lines 98.681 % (1795 of 1819), branches 98.358 % (539 of 548)
+   PASS  mutants      all 96.667 % (at least 85), 29 of 30; control 80 % (at least 70), 16 of 20
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS galatea_msr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took about 25 minutes beside the CI run of d577f37 and the grade's
+router check.
+
+After these runs the comments of ``grade/floorplan.tcl`` and
+``grade/shift.tcl``, which the block's flow reads too, were brought up to
+date, with no command changed.

@@ -35,17 +35,25 @@ ports, pins, pin order and outline equal to the block's floorplan:
 
 - the 1.25 GHz grade, run g1250-3: **SIGNOFF PASS, 29 checks**
   (`signoff/galatea_msr_1250.toml`, recorded), with `func` setup +2.8 ps,
-  hold +5.1 ps and `shift` setup +186.8 ps at worst. Every own check and
-  the hand-off views' checks pass on its database.
+  hold +5.1 ps and `shift` setup +186.8 ps at worst. Every own check, the
+  router's check and the hand-off views' checks pass on its database, and
+  its release run (`make grade-release`) gave **SIGNOFF PASS, 30 checks**,
+  the record check among them.
 - the 1.125 GHz block, run signoff-7: **SIGNOFF PASS, 28 checks**
   (`signoff/galatea_msr.toml`, recorded), with `func` setup +3.5 ps, hold
   +4.9 ps and `shift` setup +180.2 ps at worst. Every own check and the
   hand-off views' checks pass on its database. Its build takes the
   grade's shift session and cuts the long scan input links
   (`flow/scan_in_links.tcl`), without which it missed shift setup by
-  112.9 ps and a scan input link by 42.2 ps at global route.
+  112.9 ps and a scan input link by 42.2 ps at global route. Its release
+  run (`make release`) gave **SIGNOFF PASS, 29 checks**, the record check
+  among them.
 
-Releases 1.2, 1.3 and 1.4 carry the four faults. The 1.125 GHz block of
+The comments of `constraints/galatea_msr_1250_func.sdc`,
+`grade/floorplan.tcl` and `grade/shift.tcl` were brought up to date after
+these runs; no command changed, but their stage hashes did, so `make`
+builds both again from synthesis. Releases 1.2, 1.3 and 1.4 carry the four
+faults. The 1.125 GHz block of
 release 1.2, its ECO (release 1.3) and the grade of release 1.4 are built
 by commit 1fab730, and their records stay in `runs/`.
 
@@ -98,12 +106,10 @@ Open items:
   run that CI does not repeat (tests-5).
 - The locked bench holds core-side accesses to 10 `hclk` cycles with the
   functional clocks, looser than the interface's bound of 8.
-- The router's own check on the grade (`make router-check`) found 908
-  markers on each of the routed stages it had finished when this was
-  written (`5_2_route_unfilled`, `5_route`), none confirmed on a small box;
-  its run on the ECO and final databases was still going (g1250-3).
-- The release runs (`make release`, `make grade-release`) were not run on
-  these builds. The routed ECO trial (eco-trial-1) was made on release
+- The router's own check on the grade (`make router-check`) finds 908
+  markers on each routed stage, the final one included, none of them
+  confirmed on a small box (g1250-3). It was not run on the block.
+- The routed ECO trial (eco-trial-1) was made on release
   1.4's database and not repeated on g1250-3.
 
 RTL freeze holds: an RTL change needs a reason from a report, a review or a
@@ -180,9 +186,9 @@ and release 1.4. `eco/tb.patch` and `eco/tests.patch` stay in use by
 `make ci` runs its two groups side by side: the flow group (synthesis,
 floorplan, global placement with scan stitching, the floorplan check and
 the early sign-off on that placement) and the cases, bench, mutants,
-coverage, assertion runs and mutant proofs. A clean clone of 61d58ad with
-an empty HOME passed `.ci/run` in 22 min 12 s, beside the layout runs of
-signoff-7 and g1250-3.
+coverage, assertion runs and mutant proofs. A clean clone of d577f37 with
+an empty HOME passed `.ci/run` in 24 min 57 s, beside the grade's router
+check and the block's release run.
 `build/` holds everything that is built, and each stage reruns only when
 the content of its inputs changes. Detailed routing takes 27 to 60 minutes
 on 14 threads (31 GB), depending on what runs beside it, and the whole
